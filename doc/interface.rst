@@ -200,6 +200,9 @@ grant stalls.
      - ``set``
      - the table set that calibrated the point
 
+``rec_data`` of a lane is undefined in a cycle in which its ``rec_valid`` bit
+is low.
+
 Bank arbitration and credits
 ----------------------------
 
@@ -308,7 +311,7 @@ Gain term
 
 Output
    ``product = intensity_term * range_term``, 28 bits, and
-   ``q = (product << 2k) >> 24``. ``reflectivity`` is ``q`` where ``q`` is
+   ``q = (product << 2k) >> 24``, taken at full width (up to 34 bits). ``reflectivity`` is ``q`` where ``q`` is
    at most 255, and 255 with ``clipped`` set otherwise.
 
 The falloff of a bin is stored on its own scale 4^-k, and the output shift by
@@ -317,7 +320,9 @@ octaves of range. A table that stores ``falloff_low = C`` and
 ``falloff_high = 4C`` with ``C`` near 1023 gives the inverse square law
 exactly at each bin edge. Between edges the straight-line interpolation of
 ``r^2`` over an octave is high by at most one eighth (12.5%), a third of the
-way into the bin, and the overlap term adds its own interpolation error.
+way into the bin, and the overlap term adds its own interpolation error. The
+range fraction ``v`` keeps eight bits, which lowers an interpolated value by
+less than 1/128 of the step between its two bins.
 
 A point uses the board temperature and the ``TEMP_REF`` value held three
 cycles after its grant. The temperature registers are loaded from
@@ -357,21 +362,22 @@ below does not name read as zero and ignore writes.
      - RW
      - 8
      - bits 7:0: the cycles for which ``pt_valid`` must be low before an
-       armed swap is applied
+       armed swap takes hold. Bits 31:8 read as zero.
    * - 0x0002
      - ``STATUS``
      - RO, W1C
      - 0
      - bit 0 ``ACTIVE``: the active set. Bit 1 ``ARMED``: a swap is armed.
        Bit 2 ``ABORTED``: an access was cut short by a reset of the ``clk``
-       domain; writing 1 clears it.
+       domain; writing 1 clears it, and ``reg_rst_n`` leaves it as it is.
+       Bits 31:3 read as zero.
    * - 0x0003
      - ``TEMP_REF``
      - RW
      - 0
      - reference temperature of board ``b`` in bits ``8b+7`` to ``8b``,
        signed
-   * - 0x8000 to 0x8FFF
+   * - 0x8000 to 0xFFFF
      - tables
      - RW
      - none
@@ -395,13 +401,15 @@ set, a swap is armed and ``STATUS.ARMED`` is set. If it names the active set,
 nothing is armed and any armed swap is withdrawn, so repeating a write
 changes nothing.
 
-An armed swap waits until ``pt_valid`` has been low for ``QUIET`` cycles in a
-row. ``pt_ready`` then stays low until the swap is applied. The swap is
-applied at the first edge at which the ingress register and skid entry are
-empty and no lookup is in the SRAM stage, and ``STATUS.ACTIVE`` changes with
-it. Every point of a beat taken before ``pt_ready`` fell is calibrated with
-the old set, and every later point with the new set, whatever the credits or
-bank conflicts do meanwhile. ``QUIET`` should exceed the longest gap inside a
+An armed swap takes hold at the end of the ``QUIET``-th cycle in a row in
+which ``pt_valid`` is low, or of the first such cycle if ``QUIET`` is 0, and
+``pt_ready`` is low from that edge until the swap is applied. A cycle in
+which ``pt_valid`` is high starts the count again. The swap is applied at the
+first edge at which ``pt_ready`` has been low for a cycle, the ingress
+register and skid entry are empty and no lookup is in the SRAM stage, and
+``STATUS.ACTIVE`` changes with it. Every point of a beat taken before the
+swap took hold is calibrated with the old set, and every later point with the
+new set, whatever the credits or bank conflicts do meanwhile. ``QUIET`` should exceed the longest gap inside a
 burst, so that one burst is never split between the sets.
 
 Collisions
@@ -444,9 +452,11 @@ soon as it is asserted. The rest of the domain is cleared at the second
 ``clk`` edge after assertion, through a synchronizer, so that no pin of a
 macro changes between clock edges and no stored table word is disturbed.
 After release the domain leaves reset at the fourth ``clk`` edge, and
-``pt_ready`` can rise from then on. Set 0 becomes active, an armed swap is
-withdrawn, ``QUIET`` and ``TEMP_REF`` return to their reset values, and the
-credit count returns to ``CREDITS``. Points in the pipeline are lost and
+``pt_ready`` rises at the fifth edge if ``pt_valid`` is high. Set 0 becomes
+active, an armed swap is withdrawn, ``QUIET`` and ``TEMP_REF`` return to
+their reset values, the board temperatures read as 0 until ``temp_valid``
+loads them, and the credit count returns to ``CREDITS``. Credits returned
+while the domain is in reset are dropped. Points in the pipeline are lost and
 their records are not sent. The table contents are kept.
 
 ``reg_rst_n`` clears the ``regclk`` domain. ``reg_ack`` falls as soon as it
@@ -460,13 +470,19 @@ handshake to idle on both sides:
 - ``reg_rst_n`` alone withdraws the request. An access that the ``clk`` side
   has performed stays done, and one that is still waiting (for an armed swap
   or a free bank) is dropped. The access is thus done once or not at all.
-- ``rst_n`` alone keeps the ``regclk`` side's phase. A request that is
-  outstanding when ``rst_n`` is asserted, or raised within three ``regclk``
-  edges after that, is acknowledged once the ``clk`` domain has left reset,
-  without being performed again, with ``reg_rdata`` zero and
-  ``STATUS.ABORTED`` set. It may have been performed once before the reset.
-  A request raised later while the ``clk`` domain is in reset waits, and is
-  performed normally once the domain has left reset.
+- ``rst_n`` alone keeps the ``regclk`` side's phase. A request that the
+  ``clk`` side completed before its reset took effect is acknowledged
+  normally, with its read data, within five ``regclk`` edges of the
+  assertion and possibly while ``rst_n`` is still low. Any
+  other request that is outstanding when ``rst_n`` is asserted, or that the
+  ``regclk`` side takes within two ``regclk`` edges after that, is
+  acknowledged once the ``clk`` domain has left reset, without being
+  performed again, with ``reg_rdata`` zero and ``STATUS.ABORTED`` set. It may
+  have been performed once before the reset. A request taken at the third or
+  fourth edge meets the synchronizer of the ``clk`` domain's state and may
+  take either outcome. A request taken from the fifth edge on, while the
+  ``clk`` domain is in reset, waits and is performed normally once the domain
+  has left reset.
 
 .. list-table:: minimum reset lengths
    :header-rows: 1

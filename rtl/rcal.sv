@@ -3,6 +3,8 @@ module rcal #(
   parameter int CREDITS = 64
 ) (
   input  logic                clk,
+  // both reset pins also hold off the assertions while they are low
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                rst_n,
   input  logic                pt_valid,
   output logic                pt_ready,
@@ -15,6 +17,7 @@ module rcal #(
   input  logic [31:0]         temp_data,
   input  logic                regclk,
   input  logic                reg_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                reg_req,
   input  logic                reg_write,
   input  logic [15:0]         reg_addr,
@@ -70,6 +73,7 @@ module rcal #(
   logic [31:0]            access_rdata;
   logic                   active_set;
   logic                   swap_hold;
+  logic                   swap_due;
   logic [7:0]             table_enable;
   logic                   table_write;
   logic [7:0]             table_address;
@@ -96,10 +100,15 @@ module rcal #(
     .core_reset_n (core_reset_n)
   );
 
+  // The branch enables are set while the core reset is asserted, so that every
+  // branch is clocked in reset. A gated flop whose clear is already low when a
+  // simulation starts from an unknown state sees no clear edge, and would keep
+  // its start value until its branch runs.
+
   // ingress branch
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      ingress_enable_q <= 1'b0;
+      ingress_enable_q <= 1'b1;
     end else begin
       ingress_enable_q <= ingress_active_next;
     end
@@ -124,6 +133,7 @@ module rcal #(
     .pt_mask      (pt_mask),
     .pt_data      (pt_data),
     .swap_hold    (swap_hold),
+    .swap_due     (swap_due),
     .grant        (grant),
     .beat_done    (beat_done),
     .pending      (pending),
@@ -164,7 +174,7 @@ module rcal #(
     .CREDITS (CREDITS)
   ) u_credit (
     .clk          (clk),
-    .port_reset_n (port_reset_n),
+    .pin_reset_n  (rst_n),
     .rst_n        (core_reset_n),
     .rec_credit   (rec_credit),
     .grant        (grant),
@@ -174,7 +184,7 @@ module rcal #(
   // macro clocks and read registers
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      read_enable_q <= 1'b0;
+      read_enable_q <= 1'b1;
     end else begin
       read_enable_q <= (|pending_next) | (|bank_grant) | writer_active;
     end
@@ -243,6 +253,7 @@ module rcal #(
     .reg_rdata      (reg_rdata),
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .pin_reset_n    (rst_n),
     .access_request (access_request),
     .access_write   (access_write),
     .access_address (access_address),
@@ -255,6 +266,7 @@ module rcal #(
   rcal_table_writer u_writer (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .pin_reset_n    (rst_n),
     .access_request (access_request),
     .access_write   (access_write),
     .access_address (access_address),
@@ -269,6 +281,7 @@ module rcal #(
     .bank_data      (bank_data),
     .active_set     (active_set),
     .swap_hold      (swap_hold),
+    .swap_due       (swap_due),
     .table_enable   (table_enable),
     .table_write    (table_write),
     .table_address  (table_address),
@@ -289,7 +302,7 @@ module rcal #(
   // lanes and output stage
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      output_enable_q <= 1'b0;
+      output_enable_q <= 1'b1;
     end else begin
       output_enable_q <= (|output_wake) | (|output_busy);
     end
@@ -313,7 +326,7 @@ module rcal #(
 
     always_ff @(posedge clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
-        lane_enable_q <= 1'b0;
+        lane_enable_q <= 1'b1;
       end else begin
         lane_enable_q <= pending_next[l] | grant[l] | lane_busy[l];
       end

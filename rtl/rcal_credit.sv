@@ -3,9 +3,9 @@ module rcal_credit #(
   parameter int CREDITS = 64
 ) (
   input  logic             clk,
-  // only the enable of the count assertion
+  // the rst_n pin, only the enable of the count assertion
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic             port_reset_n,
+  input  logic             pin_reset_n,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic             rst_n,
   input  logic [LANES-1:0] rec_credit,
@@ -63,7 +63,7 @@ module rcal_credit #(
   end
 
   // The core reset clears the count only at the second edge after rst_n falls,
-  // so the check starts with the port reset.
-  r4_credit_bound: assert property (@(posedge clk) disable iff (!port_reset_n) count <= WIDTH'(CREDITS));
+  // so the check is held off by the pin itself.
+  r4_credit_bound: assert property (@(posedge clk) disable iff (!pin_reset_n) count <= WIDTH'(CREDITS));
 
 endmodule

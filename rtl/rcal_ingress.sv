@@ -11,6 +11,7 @@ module rcal_ingress #(
   input  logic [LANES-1:0]       pt_mask,
   input  logic [LANES-1:0][47:0] pt_data,
   input  logic                   swap_hold,
+  input  logic                   swap_due,
   input  logic [LANES-1:0]       grant,
   input  logic                   beat_done,
   output logic [LANES-1:0]       pending,
@@ -125,7 +126,7 @@ module rcal_ingress #(
 
   // branch activity at the next edge, and pt_ready only while the branch runs
   assign active_next = pt_valid | (|pending_next) | skid_valid_next;
-  assign ready_next = active_next & !skid_valid_next & !swap_hold & rst_n;
+  assign ready_next = active_next & !skid_valid_next & !swap_hold & !(swap_due & !pt_valid) & rst_n;
 
   always_ff @(posedge clk or negedge port_reset_n) begin
     if (!port_reset_n) begin

@@ -10,6 +10,10 @@ module rcal_reg_bridge (
   output logic [31:0] reg_rdata,
   input  logic        clk,
   input  logic        rst_n,
+  // the rst_n pin, only the enable of the assertions
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        pin_reset_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        access_request,
   output logic        access_write,
   output logic [15:0] access_address,
@@ -116,13 +120,13 @@ module rcal_reg_bridge (
   end
 
   // one phase at a time
-  assert property (@(posedge regclk) !(request && reg_ack));
+  assert property (@(posedge regclk) disable iff (!reg_rst_n) !(request && reg_ack));
 
   // fields held while the request is out
-  assert property (@(posedge regclk)
+  assert property (@(posedge regclk) disable iff (!reg_rst_n)
     !$past(request) || {access_write, access_address, access_wdata} == $past({access_write, access_address, access_wdata}));
 
   // one access outstanding
-  assert property (@(posedge clk) !access_done || access_request);
+  assert property (@(posedge clk) disable iff (!pin_reset_n) !access_done || access_request);
 
 endmodule

@@ -1,6 +1,10 @@
 module rcal_table_writer (
   input  logic           clk,
   input  logic           rst_n,
+  // the rst_n pin, only the enable of the assertions
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic           pin_reset_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic           access_request,
   input  logic           access_write,
   input  logic [15:0]    access_address,
@@ -15,6 +19,7 @@ module rcal_table_writer (
   input  logic [8*48-1:0] bank_data,
   output logic           active_set,
   output logic           swap_hold,
+  output logic           swap_due,
   output logic [7:0]     table_enable,
   output logic           table_write,
   output logic [7:0]     table_address,
@@ -39,6 +44,7 @@ module rcal_table_writer (
   logic [7:0]  quiet;
   logic [7:0]  quiet_count;
   logic        quiet_reached;
+  logic        quiet_last;
   logic        aborted;
   logic        armed;
   logic        ready_stopped;
@@ -90,8 +96,9 @@ module rcal_table_writer (
     end
   end
 
-  // quiet count
+  // quiet count, and the last quiet cycle that an armed swap waits for
   assign quiet_reached = quiet_count >= quiet;
+  assign quiet_last = {1'b0, quiet_count} + 9'd1 >= {1'b0, quiet};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,6 +112,11 @@ module rcal_table_writer (
 
   // set swap
   assign armed = control_set ^ active_set;
+
+  // The hold is taken only at the end of a cycle in which pt_valid is low, and
+  // the ingress drops pt_ready at that same edge, so a burst that starts in the
+  // deciding cycle is never split between the sets.
+  assign swap_due = armed && quiet_last;
   assign swap_apply = swap_hold && ready_stopped && front_empty && !lookup_busy;
 
   // A CONTROL write that withdraws the swap leaves swap_hold high for one more
@@ -118,7 +130,7 @@ module rcal_table_writer (
       if (swap_apply) begin
         active_set <= control_set;
       end
-      swap_hold <= armed && !swap_apply && (swap_hold || quiet_reached);
+      swap_hold <= armed && !swap_apply && (swap_hold || (quiet_last && !pt_valid));
       ready_stopped <= swap_hold;
     end
   end
@@ -182,9 +194,9 @@ module rcal_table_writer (
   assign access_rdata = access_write ? '0 : (table_access ? table_read_data : register_read_data);
 
   // no swap while a table access is at the pins or reading back
-  assert property (@(posedge clk) !(swap_apply && engine_busy));
+  assert property (@(posedge clk) disable iff (!pin_reset_n) !(swap_apply && engine_busy));
 
   // one bank at a time
-  assert property (@(posedge clk) (bank_enable & (bank_enable - 8'd1)) == '0);
+  assert property (@(posedge clk) disable iff (!pin_reset_n) (bank_enable & (bank_enable - 8'd1)) == '0);
 
 endmodule
