@@ -1520,6 +1520,10 @@ module rcal_tb;
       gaps = '{3, 6, 9, 12, 15, 18};
       swap_sweep(3, gaps, 20, -36, 10);
 
+      // QUIET of 20, whose count needs every bit of the counter
+      gaps = '{4, 8};
+      swap_sweep(20, gaps, 12, -6, 4);
+
       // gaps of QUIET and more may take the swap; the burst split there is two bursts
       set_quiet(8);
       for (int gap = 7; gap <= 12; gap++) begin

@@ -1,0 +1,651 @@
+rcal specification
+==================
+
+rcal is the return reflectivity calibration pipeline of the lidar SoC. After
+each laser firing the receiver's peak detector delivers the firing's returns
+as a burst of points, up to four in each cycle. rcal looks up per-channel
+calibration tables for every point, recovers the intensity of clipped peaks,
+corrects for near-field overlap, range falloff, channel gain and board
+temperature, and sends one 48-bit record with an 8-bit reflectivity for each
+point to the point-cloud packetizer. It idles between bursts.
+
+The block is one flat level on IHP SG13G2 with 16 SRAM macros and about
+31,000 standard cells as placed, clocked at 140 MHz. Revision A is built from
+the RTL. Revision B is an ECO on revision A's routed database that moves the
+record interface to the north edge. The ports, word formats, arithmetic and
+registers are specified in the rcal interface, which this specification does
+not repeat.
+
+Function
+--------
+
+The top module ``rcal`` has two parameters. ``LANES`` is the lane count, 4
+as planned, and 3 is allowed. ``CREDITS`` is the depth of the
+packetizer's record buffer, 64.
+
+A beat carries up to ``LANES`` points. Each point belongs to the table bank
+``channel % 4`` and reads one saturation word and one range word from that
+bank of the active table set. Points of one beat that use distinct banks are
+granted in one cycle, so peak throughput is ``LANES`` points per cycle. Each
+further point on a shared bank adds one cycle. A point keeps its lane from
+input to output, and records leave in grant order.
+
+The calibration replaces a clipped peak by the intensity interpolated from
+pulse width, interpolates the overlap and falloff factors between 16
+log-spaced range bins, and applies a gain with a temperature slope taken from
+the point's receiver board. The arithmetic is given in the rcal interface,
+section Calibration, and is bit-exact.
+
+The tables are written through the register port, which runs on its own
+clock and reaches only the shadow set. The sets swap between bursts on
+command.
+
+Units and pipeline
+------------------
+
+.. list-table:: units
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - module
+     - instances
+     - contents
+   * - ``rcal_ingress``
+     - ``u_ingress``
+     - ingress register with a valid bit per lane, skid entry, ``pt_ready``
+   * - ``rcal_arbiter``
+     - ``u_arbiter``
+     - bank grant, width and range bins, read address muxes
+   * - ``rcal_credit``
+     - ``u_credit``
+     - credit input register and credit counter
+   * - ``rcal_table_bank``
+     - ``g_bank[b].u_saturation_bank``, ``g_bank[b].u_range_bank``
+     - the two macros of one bank (``u_set0``, ``u_set1``), set mux, read
+       register
+   * - ``rcal_crossbar``
+     - ``u_crossbar``
+     - selection of each lane's bank words
+   * - ``rcal_lane``
+     - ``g_lane[l].u_lane``
+     - stages 2 to 9: payload, saturation recovery, range correction, gain term
+   * - ``rcal_output``
+     - ``g_lane[l].u_output``
+     - stages 10 to 12: product, shift, saturation, record register
+   * - ``rcal_temperature``
+     - ``u_temperature``
+     - board temperature registers
+   * - ``rcal_reg_bridge``
+     - ``u_bridge``
+     - register port handshake and its crossing into ``clk``
+   * - ``rcal_table_writer``
+     - ``u_writer``
+     - registers, table accesses, set swap
+   * - ``rcal_reset``
+     - ``u_reset``
+     - port reset and core reset of the ``clk`` domain
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``rcal_sram``, ``rcal_clock_gate``, ``rcal_sync`` and ``rcal_reset_sync``.
+
+In the pipeline table, cycle 0 is the cycle in which ``pt_valid`` and
+``pt_ready`` are both high, and edge n is the rising edge of ``clk`` at the
+end of cycle n.
+
+.. list-table:: pipeline without bank conflicts
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - cycle
+     - unit
+     - work
+   * - 0
+     - ingress
+     - The beat is taken. At edge 0 it enters the ingress register, or the
+       skid entry if the ingress register still holds a beat.
+   * - 1
+     - arbiter, credit counter
+     - On each bank the lowest pending lane is granted if the credit count
+       is at least ``LANES``, and each granted point takes one credit. Beside
+       the grant, each lane computes its width bin ``j`` and fraction ``u``
+       and its range bin ``k`` and fraction ``v``. Each bank's read address
+       ``{channel[5:2], bin}`` is muxed onto the active macro's pins, whose
+       input latch serves as the pipeline register. At edge 1 the macros
+       latch their addresses and each granted lane's stage 2 register takes
+       the point and its bins.
+   * - 2
+     - table banks
+     - SRAM access and set mux. At edge 2 the read registers take the words
+       and the lanes' stage 3 registers the payload.
+   * - 3
+     - read crossbar
+     - Each lane selects the saturation and range words of its bank. At edge
+       3 the lane register takes the words with the payload.
+   * - 4 to 5
+     - lane
+     - Saturation recovery. The board temperature and ``TEMP_REF`` are read
+       in cycle 4.
+   * - 6 to 9
+     - lane
+     - Overlap and falloff interpolation and the range term, and in parallel
+       the gain term and the intensity term.
+   * - 10 to 11
+     - output
+     - Product, shift left by ``2k`` and saturation to 8 bits.
+   * - 12
+     - output
+     - At edge 12 the record register takes the record.
+   * - 13
+     - 
+     - ``rec_valid`` is high and the record is on ``rec_data``.
+
+A record thus leaves 13 cycles after its handshake, which keeps three cycles
+of the 16-cycle latency limit in hand for timing repair. A point granted in
+cycle ``g`` leaves in cycle ``g + 12`` in every case.
+
+Conflict detection, grant and holding the rest of the beat take cycle 1.
+Points that are not granted stay in the ingress register, which holds about
+200 flops on one enable, and ``pt_ready`` falls. When the last point of a
+beat is granted, the next beat moves in, from the skid entry first and then
+from the port. Nothing after the grant stalls, because the credit for every
+record is taken at the grant.
+
+Word and record formats
+-----------------------
+
+The point word is given in the rcal interface, section Points, and the record
+word in section Records. The table words, the bins and all arithmetic are in
+section Calibration. The record fields that are copied from the point travel
+through each lane beside the table lookups.
+
+Credit link
+-----------
+
+The credit counter starts at ``CREDITS`` when the ``clk`` domain leaves
+reset. Each granted point takes one credit in its grant cycle. Each high bit
+of ``rec_credit`` returns one credit, which is registered at the pins and
+counted two cycles after the bit is high. The count saturates at
+``CREDITS``. The rules seen at the ports are in the rcal interface, section
+Bank arbitration and credits.
+
+The depth follows from the credit loop at full throughput. A credit taken in
+grant cycle ``g`` leaves with its record in cycle ``g + 12``. A packetizer
+that returns the credit within 2 cycles of taking the record raises
+``rec_credit`` by cycle ``g + 14``, and the count includes it in cycle
+``g + 16``. The loop is therefore 12 + 2 + 2 = 16 cycles, and ``LANES`` points
+per cycle need ``CREDITS`` of at least 4 x 16 = 64. A slower packetizer needs
+``LANES`` more credits, and a deeper buffer, for each further cycle of its
+turn-around.
+
+The credit input register and the counter are never clock gated, because
+credits return after the last record of a burst has left.
+
+Register port and table writer
+------------------------------
+
+The handshake, the register map, the table addresses, the set swap and the
+outcome of every collision are given in the rcal interface, sections Register
+port, Set swap and Collisions.
+
+In ``u_bridge`` the ``regclk`` side registers the address, data and
+direction when it accepts a request and holds them while its request level is
+high. The request level crosses into ``clk`` through a two-flop synchronizer,
+and the ``clk`` side uses the fields only once it sees that level. It
+performs the access in ``u_writer`` and returns a done level through a
+two-flop synchronizer, with the read data held from the done level until the
+next access. A flag that the ``clk`` domain is out of reset crosses into
+``regclk`` in the same way, and no request is accepted while it is low. The
+synchronizers of the done level and the flag are not cleared by
+``reg_rst_n``, and the ``clk`` side's request synchronizer is not cleared by
+``rst_n``, so that each side sees the other's true level as soon as its own
+reset ends. Every crossing path is constrained to less than one period of
+the receiving clock.
+
+The writer reaches only the shadow set. A table word is written in two
+halves through the macro's bit mask, without reading it first. A table read
+is issued only in a cycle in which no point is granted on its bank, because
+the read shares the bank's set mux and read register with the lookups. The
+read register takes the shadow macro's word in the cycle after the issue,
+and the writer samples it two cycles after the issue.
+
+A swap is armed by a ``CONTROL`` write that names the other set. At the end
+of the ``QUIET``-th cycle in a row with ``pt_valid`` low, the writer raises
+its swap hold, and the ingress drops ``pt_ready`` at that same edge. The
+decision includes ``pt_valid`` of the deciding cycle, so a burst that starts
+in that cycle is taken whole with the old set. The swap is applied at the
+first edge at which the hold was already high in the cycle before, the
+ingress register and skid entry are empty and no lookup is in the SRAM stage.
+The empty conditions are needed because a credit stall can hold accepted
+beats for any length of time. Table accesses that arrive while a swap is
+armed wait until it has been applied.
+
+Clocks
+------
+
+.. list-table:: clocks
+   :header-rows: 1
+   :widths: 14 20 16 50
+
+   * - clock
+     - functional mode
+     - shift mode
+     - domain
+   * - ``clk``
+     - 140 MHz, 7.143 ns
+     - 25 MHz, 40 ns
+     - the pipeline, tables, table writer and the ``clk`` side of the bridge
+   * - ``regclk``
+     - 50 MHz, 20 ns
+     - 25 MHz, 40 ns
+     - the ``regclk`` side of the bridge
+
+The two clocks are asynchronous. Signals cross between them only in
+``u_bridge``.
+
+Clock gating
+------------
+
+Each lane, the macros with their read registers, the ingress and the output
+stage have a branch gate. The gates are ``rcal_clock_gate`` instances around
+``sg13g2_slgcp_1``, with the test enable on ``scan_en``, and they are placed
+within about 100 um of the clock root so that the whole tree below them stops
+between bursts.
+
+A gate near the root receives its clock edge well before the flops that
+compute its enable do. Each enable therefore comes from a flop beside its
+gate (``*_enable_q``), on the ungated clock and the core reset, and that
+flop's input is the activity of the following edge, computed one cycle
+ahead.
+
+.. list-table:: branch gates
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - gate
+     - branch
+     - enabled for the next edge when
+   * - ``u_gate_ingress``
+     - ingress register, skid entry
+     - ``pt_valid`` is high, or the ingress register or skid entry will hold
+       a point after this edge
+   * - ``u_gate_read``
+     - the 16 macro clock pins, the 8 read registers
+     - the ingress register will hold pending points after this edge, a
+       point is granted in this cycle, or the writer has an access pending
+   * - ``g_lane[l].u_gate_lane``
+     - lane ``l``, stages 2 to 9
+     - lane ``l`` will be pending after this edge, is granted in this cycle,
+       or holds a valid point in stages 2 to 8
+   * - ``u_gate_output``
+     - output stage of every lane, stages 10 to 12
+     - a lane holds a valid point in stage 8 or 9, or the output stage in
+       stage 10 or 11
+
+An enable computed a cycle ahead cannot foresee an input. The ingress
+therefore wakes from an ungated sample of ``pt_valid``, and ``pt_ready``
+rises only in the cycle after, once the branch runs. Latency counts from the
+handshake and is unchanged. Because each enable includes the valid bits that
+its own stages still hold, the output stage runs until ``rec_valid`` has
+fallen.
+
+The credit input register and counter, the active-set flag, the table writer
+and the ``clk`` side of the bridge, the temperature registers, the enable
+flops, ``pt_ready`` and the reset logic are not gated. Credits, table
+accesses, swaps and temperature updates all arrive between bursts, when every
+branch may be stopped. Idle standard-cell power must be at most 15% of that
+in the sustained burst workload.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain through ``u_reset``, which gives two
+levels of reset.
+
+- The port reset is asserted as soon as ``rst_n`` falls and released at the
+  second ``clk`` edge after ``rst_n`` rises. It clears only ``pt_ready`` and
+  ``rec_valid``, so that no beat is taken and no record is offered while the
+  logic behind the ports is in reset.
+- The core reset is the port reset passed through a two-flop synchronizer
+  that has no reset of its own. It is asserted at the second ``clk`` edge
+  after ``rst_n`` falls and released at the fourth edge after ``rst_n``
+  rises, and it is the asynchronous clear of every other flop of the
+  ``clk`` domain.
+
+An asynchronous clear on a flop that drives a macro's address, enable, write
+enable, mask or data pin, or its clock gate, could move that pin between
+clock edges, inside the macro's setup and hold window, and disturb a stored
+word. Because the core reset changes only just after a clock edge, every
+such pin moves in the normal launch window, and the clear paths are timed
+into the macro pins like any data path. A lookup cut short by the reset is
+discarded.
+
+``reg_rst_n`` resets the ``regclk`` domain through ``rcal_reset_sync``. It is
+asserted as soon as ``reg_rst_n`` falls, which drops ``reg_ack``, and
+released at the second ``regclk`` edge after ``reg_rst_n`` rises. No macro
+pin lies in this domain.
+
+A reset of one domain alone leaves the other running and returns the
+handshake to idle on both sides. An access is then done once or not at all,
+and one cut short by ``rst_n`` is acknowledged once with ``STATUS.ABORTED``
+set. The rules are given in the rcal interface, section Resets. ``rst_n``
+alone makes set 0 active, withdraws an armed swap, restores ``QUIET``,
+``TEMP_REF`` and the credit count, and loses the points in the pipeline. The
+table contents are kept.
+
+The minimum lengths follow from what each reset must clear. ``rst_n`` must
+last until the core reset has been asserted, at most two ``clk`` periods
+(2 x 7.143 = 14.3 ns), and then until the ``regclk`` side has seen the
+``clk`` domain in reset through its synchronizer, at most three ``regclk``
+periods (3 x 20 = 60 ns). The sum, 74.3 ns, is rounded up to a minimum of
+80 ns, during which ``clk`` must run. ``reg_rst_n`` must last until the
+``clk`` side has seen the request withdrawn, at most three ``clk`` periods
+(21.4 ns), and its minimum is set at two ``regclk`` periods, 40 ns. Both
+clocks must run while either reset is released.
+
+Modes and test
+--------------
+
+.. list-table:: modes
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - mode
+     - clocks
+     - settings
+   * - ``func``
+     - ``clk`` 140 MHz, ``regclk`` 50 MHz
+     - ``scan_en`` and ``test_mode`` low
+   * - ``shift``
+     - both 25 MHz
+     - ``scan_en`` and ``test_mode`` high
+
+Full scan is inserted in the layout flow. Flops are swapped for scan flops
+before the power grid is built, and the chains are stitched by location after
+global placement. The ``clk`` domain has eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``) and the ``regclk`` domain one (``scan_in[8]`` to
+``scan_out[8]``). No chain mixes clocks or ends on the first stage of a
+synchronizer. The scan ports are declared in the RTL, with ``scan_out`` tied
+low until insertion.
+
+While ``scan_en`` is high every clock gate passes its clock and no macro is
+enabled, so shifting cannot write a table. ``test_mode`` bypasses the reset
+synchronizers, so that both resets act directly on every flop and are
+controllable from the pins during test.
+
+Memories
+--------
+
+Sixteen ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros form two table sets. Each
+set has four saturation banks and four range banks. Bank ``b`` holds the 16
+channels whose ``channel % 4`` is ``b``, and each channel has 16 bins, at word
+address ``{channel[5:2], bin[3:0]}``. The saturation word holds the
+intensities at width bins ``j`` and ``j + 1``, the gain and the slope. The
+range word holds the overlap and falloff at range bins ``k`` and ``k + 1``.
+Their layout is given in the rcal interface, section Calibration.
+
+.. list-table:: macro instances
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - table
+     - set 0
+     - set 1
+   * - saturation, bank ``b``
+     - ``g_bank[b].u_saturation_bank.u_set0``
+     - ``g_bank[b].u_saturation_bank.u_set1``
+   * - range, bank ``b``
+     - ``g_bank[b].u_range_bank.u_set0``
+     - ``g_bank[b].u_range_bank.u_set1``
+
+The set that is active serves the lookups, and the shadow set is reached
+only by the table writer. In each bank the active macro takes the lookup
+address and enable, and the shadow macro the writer's pins. A macro's write
+enable comes only from the writer. ``rcal_sram`` ties the BIST pins off,
+ties ``A_DLY`` and ``A_REN`` high, and holds the macro enable low while
+``scan_en`` is high.
+
+The range bin is the position of the range's leading one, so each bin spans
+one octave. The falloff correction grows with the square of range, four times
+per bin, and over 16 bins it spans 4^16 = 2^32. A linear 12-bit field spans
+at most 2^12 = 4^6, which is six bins. With the largest factor at full scale,
+the factor at bin ``k`` is about 2^12 x 4^(k - 16) = 2^(2k - 20), which is
+below one LSB for every bin under 10, and every point in those bins would get
+a reflectivity of 0. The falloff pair of each bin is therefore stored on the
+scale 4^-k of its own bin, and the output stage shifts the product left by
+``2k``. Every bin then keeps the full 12-bit field.
+
+The macro measures 596.48 by 118.78 um. In R0 its signal pins are on the
+south edge on Metal2, data bit 0 at the west end and bit 47 at the east end,
+with address and control near the middle. Its supply pins run north and
+south on Metal4, and it blocks Metal1 to Metal4. At the slow corner its
+access time is 5.15 to 5.40 ns, so the read path binds, and its input hold
+reaches about 1.4 ns at large slews.
+
+Floorplan
+---------
+
+Data flow from west to east. Points enter at the west edge, the saturation
+tables lie in the west macro column, the lanes in the spine between the
+columns, the range tables in the east column and the output stage at the
+east edge.
+
+The outline is a rectangle of 1.4 to 1, wider than tall, at 53% starting
+utilization of the core (macros and standard cells after scan swap). With
+the estimate of about 0.6 mm2 of cells and 16 x 596.48 x 118.78 um =
+1.134 mm2 of macros, the core has these sizes:
+
+- area (0.6 + 1.134) / 0.53 = 3.27 mm2,
+- height H = sqrt(3.27 / 1.4) = 1,528.5 um,
+- width W = 1.4 x H = 2,139.9 um.
+
+These sizes are estimates until the first placement, whose run record gives
+the measured cell area and the outline that follows from it. Each 0.05 mm2
+less of cells lowers H by about 22 um.
+
+A pair is the set 0 and set 1 macro of one bank. The set 0 macro is placed R0
+on top and the set 1 macro MX below it, so that bit ``i`` of both faces
+across an 80 um channel, in which the pair's set mux and read register are
+placed. Each column is a stack of four pairs, bank 0 in the south, with a
+40 um halo round the column. The channels and halos are fixed, and the gap
+between pairs, which faces pinless macro edges and carries east-west wiring
+and buffers, takes what is left of the height.
+
+- pair height 2 x 118.78 + 80 = 317.56 um,
+- fixed stack 4 x 317.56 + 2 x 40 = 1,350.24 um,
+- pair gap (H - 1,350.24) / 3 = 59.4 um, which must be at least 30 um.
+
+The stack fits while H is at least 1,350.24 + 3 x 30 = 1,440.24 um, that is
+a core of 1.4 x 1.44024^2 = 2.904 mm2 and at least
+0.53 x 2.904 - 1.134 = 0.405 mm2 of cells. With less cell area the stack does
+not fit a core at 53% starting utilization and 1.4 to 1.
+
+The west column's channels open into the west strip and the spine, and the
+east column's into the spine and the east strip. Each region's width is set
+from its own cell area at about 50% density, because the spine holds most of
+the flops. A region's width includes the 40 um halos on its macro sides.
+
+.. list-table:: regions, first cut
+   :header-rows: 1
+   :widths: 16 18 12 18 36
+
+   * - region
+     - x (um)
+     - width (um)
+     - cells at 50% (mm2)
+     - contents
+   * - west strip
+     - 0 to 130
+     - 130
+     - 0.5 x 90 x H = 0.069
+     - ingress, arbiter, address muxes, credit counter
+   * - west column
+     - 130 to 726.5
+     - 596.5
+     - 
+     - the four saturation pairs
+   * - spine
+     - 726.5 to 1,343.5
+     - 617
+     - 0.5 x 537 x H = 0.410
+     - read crossbar, lanes, temperature registers, register port, clock
+       root
+   * - east column
+     - 1,343.5 to 1,939.9
+     - 596.5
+     - 
+     - the four range pairs
+   * - east strip
+     - 1,939.9 to 2,139.9
+     - 200
+     - 0.5 x 160 x H = 0.122
+     - output stage, output and credit registers in its north half
+
+The widths of the first cut (130, 600 and 200 um) and the two columns sum to
+2,123.0 um, and the remaining 17.0 um of W go to the spine. The three regions
+hold 0.60 mm2 at 50%, which matches the estimate. The widths are set again
+from each region's measured cell area at the first placement.
+
+Signals cross the macro columns only on Metal5. The east strip begins at
+1,939.9 um, east of 60% of the width (1,284.0 um), as revision B's pins
+require.
+
+.. list-table:: pins
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - ports
+     - count
+     - edge and span
+   * - ``pt_``
+     - 198
+     - west, centred on the edge
+   * - ``rec_`` (revision A)
+     - 200
+     - east, north half
+   * - ``rec_`` (revision B)
+     - 200
+     - north, over the east strip
+   * - ``temp_``, ``reg_``, ``clk``, ``regclk``, ``rst_n``, ``reg_rst_n``,
+       ``scan_``, ``test_mode``
+     - 140
+     - south, under the spine, ``clk`` at its centre
+
+Power grid
+----------
+
+The grid has Metal1 followpins on the standard-cell rows, horizontal Metal5
+straps, and vertical TopMetal1 straps that carry the block's supply pins.
+The Metal5 straps also cross the macros' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and connect them. Over the macro columns the Metal5
+straps are spaced to keep most Metal5 tracks free for the signals that cross
+there. TopMetal2 holds nothing of the block and is left to the SoC, whose
+TopMetal2 straps feed the block where they cross its TopMetal1 straps. Strap
+widths and pitches are set for a static drop of at most 3% on each rail.
+
+Clock tree
+----------
+
+The ``clk`` root is at the south end of the spine, above the ``clk`` pin.
+The branch gates and their enable flops are placed within about 100 um of the
+root. The farthest flops are about 2.4 mm from the root, so the trunk from the
+root to the gates and on to each region is built by script rather than left
+to the tree builder. The insertion delay must be at most 3.0 ns at the slow
+corner. It is estimated at about 2.1 ns with a scripted trunk, against 2.9 to
+3.2 ns with the builder's stock settings.
+
+The port budgets are counted from the mean clock arrival at the registers
+on port paths, which sign-off requires to lie within 2% of the period or
+300 ps of that mean. An input or output delay of the specification is thus
+taken from the clock as the port registers see it, and the insertion delay of
+the tree does not eat into the budget. The output registers therefore stay on
+an ordinary branch with the other port registers. An early branch for them
+would gain no time under this rule and would break the spread of the port
+registers.
+
+The ``regclk`` tree is local to the register port at the south end of the
+spine.
+
+Budgets
+-------
+
+Timing is judged at the slow corner (1.08 V, 125 C) with 5% OCV, a setup
+uncertainty of 0.2 ns and a hold uncertainty of 50 ps, and hold also at the
+fast corner. Signals are routed on Metal1 to Metal5 only.
+
+.. list-table:: budgets
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - path
+     - derivation
+     - budget
+   * - ``pt_`` to ingress register and skid entry
+     - 7.143 - 2.86 - 0.2, and 7.143 - 3.71 - 0.2 in revision B
+     - 4.08 ns, built to 3.23 ns
+   * - ``pt_ready`` register to its pin
+     - 7.143 - 2.86 - 0.2
+     - 4.08 ns, register beside the west pins
+   * - record register to ``rec_``, revision A
+     - 7.143 - 2.86 - 0.2
+     - 4.08 ns
+   * - record register to ``rec_``, revision B
+     - 7.143 - 3.57 - 0.2
+     - 3.37 ns
+   * - ``rec_credit`` to credit input register
+     - 7.143 - 2.86 - 0.2
+     - 4.08 ns
+   * - ``temp_`` to temperature registers
+     - 7.143 - 2.5 - 0.2
+     - 4.44 ns
+   * - register port, each way
+     - 20 - 9 - 0.2
+     - 10.8 ns, less the local ``regclk`` insertion at the outputs
+   * - macro clock to read register
+     - 7.143 - 5.40 (access) - 0.27 (5% OCV) - 0.2
+     - 1.27 ns for the set mux, the channel wire and setup
+   * - read register to lane register
+     - one period, 7.143 - 0.2
+     - 6.94 ns for up to 1.8 mm of wire and a 4:1 mux
+   * - lane stage 9 to output stage
+     - 7.143 - 0.2
+     - 6.94 ns across the east macro column
+
+Port budgets count from the mean clock arrival at the port registers, as
+described under Clock tree. The point input is built in revision A to
+close at revision B's 3.23 ns, because revision B adds no flop and its
+changes are kept to the output stage. The macro clock pins may lead the read
+registers in their channels to gain time on the read path.
+
+Revision B
+----------
+
+Revision B is a script on revision A's routed database. It moves the
+``rec_`` pins (records and credits) to the north edge over the east strip,
+and resizes, buffers or moves at most 1,500 cells of the output stage without
+adding a flop. The clock tree, the macros, the power grid and the register
+port logic are frozen. The RTL is unchanged and the result is proved
+equivalent to it. Revision B is signed off under ``rcal_revb`` with its own
+limits, which differ from revision A's only in the two port budgets, a frozen
+table and the ECO's size targets. Its two tighter budgets,
+3.23 ns at the point input and 3.37 ns at the record output, are met by the
+structure of revision A, whose record registers sit in the north half of the
+east strip, within about 800 um of the north edge.
+
+Integration notes
+-----------------
+
+- The packetizer's record buffer holds ``CREDITS`` records. For full
+  throughput it must return credits within the turn-around given under
+  Credit link.
+- The packetizer's receive buffer and credit return must be reset by
+  ``rst_n`` together with rcal. Otherwise records in its buffer outlive the
+  credit count's reset, and its buffer can overflow.
+- Each reset must last at least its minimum length given under Resets, with
+  ``clk`` running while ``rst_n`` is low and both clocks running at each
+  release.
+- ``reg_req`` must be low when ``reg_rst_n`` is released.
+- ``QUIET`` must be set above the longest gap in ``pt_valid`` inside a burst
+  and below the gap between firings.
+- ``scan_en`` and ``test_mode`` are held low in functional operation.
+- TopMetal2 over the block belongs to the SoC, and its straps feed the
+  block's TopMetal1 supply straps where they cross.
