@@ -49,15 +49,15 @@ module rcal #(
   logic [LANES-1:0][3:0]  bank_onehot;
   logic [PAIRS-1:0]       same_bank;
   logic [LANES-1:0][3:0]  range_bin;
-  logic [LANES-1:0]       pending_next;
   logic                   ingress_active_next;
   logic                   front_empty;
 
   logic [LANES-1:0]       grant;
   logic                   beat_done;
   logic [3:0]             bank_grant;
-  logic [3:0][7:0]        saturation_address;
-  logic [3:0][7:0]        range_address;
+  logic [3:0][LANES-1:0]  bank_lane;
+  logic [LANES-1:0][7:0]  saturation_address;
+  logic [LANES-1:0][7:0]  range_address;
   logic [LANES-1:0][6:0]  width_fraction;
   logic [LANES-1:0]       width_clamped;
   logic [LANES-1:0][7:0]  range_fraction;
@@ -74,7 +74,7 @@ module rcal #(
   logic                   active_set;
   logic                   swap_hold;
   logic                   swap_due;
-  logic [7:0]             table_enable;
+  logic [7:0]             table_select;
   logic                   table_write;
   logic [7:0]             table_address;
   logic [47:0]            table_data;
@@ -141,7 +141,6 @@ module rcal #(
     .bank_onehot  (bank_onehot),
     .same_bank    (same_bank),
     .range_bin    (range_bin),
-    .pending_next (pending_next),
     .active_next  (ingress_active_next),
     .empty        (front_empty)
   );
@@ -161,6 +160,7 @@ module rcal #(
     .grant              (grant),
     .beat_done          (beat_done),
     .bank_grant         (bank_grant),
+    .bank_lane          (bank_lane),
     .saturation_address (saturation_address),
     .range_address      (range_address),
     .width_fraction     (width_fraction),
@@ -186,7 +186,7 @@ module rcal #(
     if (!core_reset_n) begin
       read_enable_q <= 1'b1;
     end else begin
-      read_enable_q <= (|pending_next) | (|bank_grant) | writer_active;
+      read_enable_q <= ingress_active_next | writer_active;
     end
   end
 
@@ -199,14 +199,16 @@ module rcal #(
 
   // table banks, saturation in bank_data 0 to 3 and range in 4 to 7
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    rcal_table_bank u_saturation_bank (
+    rcal_table_bank #(
+      .LANES (LANES)
+    ) u_saturation_bank (
       .clk            (read_clk),
       .rst_n          (core_reset_n),
       .scan_en        (scan_en),
       .active_set     (active_set),
-      .lookup_enable  (bank_grant[b]),
-      .lookup_address (saturation_address[b]),
-      .table_enable   (table_enable[b]),
+      .lookup_select  (bank_lane[b]),
+      .lookup_address (saturation_address),
+      .table_select   (table_select[b]),
       .table_write    (table_write),
       .table_address  (table_address),
       .table_data     (table_data),
@@ -214,14 +216,16 @@ module rcal #(
       .read_data      (bank_data[b])
     );
 
-    rcal_table_bank u_range_bank (
+    rcal_table_bank #(
+      .LANES (LANES)
+    ) u_range_bank (
       .clk            (read_clk),
       .rst_n          (core_reset_n),
       .scan_en        (scan_en),
       .active_set     (active_set),
-      .lookup_enable  (bank_grant[b]),
-      .lookup_address (range_address[b]),
-      .table_enable   (table_enable[4 + b]),
+      .lookup_select  (bank_lane[b]),
+      .lookup_address (range_address),
+      .table_select   (table_select[4 + b]),
       .table_write    (table_write),
       .table_address  (table_address),
       .table_data     (table_data),
@@ -282,7 +286,7 @@ module rcal #(
     .active_set     (active_set),
     .swap_hold      (swap_hold),
     .swap_due       (swap_due),
-    .table_enable   (table_enable),
+    .table_select   (table_select),
     .table_write    (table_write),
     .table_address  (table_address),
     .table_data     (table_data),
@@ -328,7 +332,7 @@ module rcal #(
       if (!core_reset_n) begin
         lane_enable_q <= 1'b1;
       end else begin
-        lane_enable_q <= pending_next[l] | grant[l] | lane_busy[l];
+        lane_enable_q <= ingress_active_next | lane_busy[l];
       end
     end
 

@@ -13,8 +13,9 @@ module rcal_arbiter #(
   output logic [LANES-1:0]       grant,
   output logic                   beat_done,
   output logic [3:0]             bank_grant,
-  output logic [3:0][7:0]        saturation_address,
-  output logic [3:0][7:0]        range_address,
+  output logic [3:0][LANES-1:0]  bank_lane,
+  output logic [LANES-1:0][7:0]  saturation_address,
+  output logic [LANES-1:0][7:0]  range_address,
   output logic [LANES-1:0][6:0]  width_fraction,
   output logic [LANES-1:0]       width_clamped,
   output logic [LANES-1:0][7:0]  range_fraction,
@@ -24,8 +25,6 @@ module rcal_arbiter #(
   logic [LANES-1:0]       blocked;
   logic [LANES-1:0][3:0]  request;
   logic [LANES-1:0][3:0]  width_bin;
-  logic [LANES-1:0][7:0]  lane_saturation_address;
-  logic [LANES-1:0][7:0]  lane_range_address;
   logic [LANES-1:0][15:0] range_aligned;
 
   // a lane waits while a lower pending lane uses its bank
@@ -49,10 +48,14 @@ module rcal_arbiter #(
     end
   end
 
+  // Each bank gets the granted lane as a one-hot select and muxes the lanes'
+  // word addresses itself, beside its macros. Only the select is late in cycle 1;
+  // the addresses come almost straight from the ingress register.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_grant[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
+        bank_lane[b][l] = grant[l] & bank_onehot[l][b];
         bank_grant[b] = bank_grant[b] | request[l][b];
       end
       bank_grant[b] = bank_grant[b] & credit_ok;
@@ -76,24 +79,11 @@ module rcal_arbiter #(
     end
   end
 
-  // word addresses, lowest requesting lane on each bank
+  // word addresses of each lane
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_saturation_address[l] = {point[l][47:44], width_bin[l]};
-      lane_range_address[l] = {point[l][47:44], range_bin[l]};
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      saturation_address[b] = lane_saturation_address[LANES-1];
-      range_address[b] = lane_range_address[LANES-1];
-      for (int l = LANES - 2; l >= 0; l--) begin
-        if (request[l][b]) begin
-          saturation_address[b] = lane_saturation_address[l];
-          range_address[b] = lane_range_address[l];
-        end
-      end
+      saturation_address[l] = {point[l][47:44], width_bin[l]};
+      range_address[l] = {point[l][47:44], range_bin[l]};
     end
   end
 

@@ -19,7 +19,6 @@ module rcal_ingress #(
   output logic [LANES-1:0][3:0]  bank_onehot,
   output logic [PAIRS-1:0]       same_bank,
   output logic [LANES-1:0][3:0]  range_bin,
-  output logic [LANES-1:0]       pending_next,
   output logic                   active_next,
   output logic                   empty
 );
@@ -39,6 +38,7 @@ module rcal_ingress #(
   logic                   skid_valid_next;
   logic [LANES-1:0]       next_mask;
   logic                   ready_next;
+  logic [LANES-1:0]       pending_next;
 
   // bank, bank conflicts and range bin, one cycle ahead of the grant
   always_comb begin
@@ -124,8 +124,10 @@ module rcal_ingress #(
     end
   end
 
-  // branch activity at the next edge, and pt_ready only while the branch runs
-  assign active_next = pt_valid | (|pending_next) | skid_valid_next;
+  // Activity at the next edge, taken wide from flops and the pin rather than from
+  // the grant, because it also wakes the read and lane branches at the clock root.
+  // pt_ready is high only while the branch runs.
+  assign active_next = pt_valid | (|pending) | skid_valid;
   assign ready_next = active_next & !skid_valid_next & !swap_hold & !(swap_due & !pt_valid) & rst_n;
 
   always_ff @(posedge clk or negedge port_reset_n) begin

@@ -20,7 +20,7 @@ module rcal_table_writer (
   output logic           active_set,
   output logic           swap_hold,
   output logic           swap_due,
-  output logic [7:0]     table_enable,
+  output logic [7:0]     table_select,
   output logic           table_write,
   output logic [7:0]     table_address,
   output logic [47:0]    table_data,
@@ -50,6 +50,7 @@ module rcal_table_writer (
   logic        ready_stopped;
   logic        swap_apply;
   logic [7:0]  bank_enable;
+  logic [7:0]  table_enable;
   logic [31:0] write_data;
   logic        upper_half;
   logic [1:0]  readback;
@@ -140,8 +141,9 @@ module rcal_table_writer (
   assign engine_busy = |{bank_enable, readback};
   assign table_issue = access_request && writer_active && table_access && !armed && !engine_busy;
 
-  // A read reaches its macro only in a cycle without a lookup grant on its bank,
-  // because it shares the bank's set mux and read register.
+  // The bank lets a read reach its macro only in a cycle without a lookup grant
+  // on it, and the writer follows the same rule to know when the read was made.
+  assign table_select = bank_enable;
   assign table_enable = bank_enable & ({8{table_write}} | ~{bank_grant, bank_grant});
   assign read_launch = |table_enable && !table_write;
 
