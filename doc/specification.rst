@@ -55,23 +55,26 @@ Units and pipeline
      - ingress register with a valid bit per lane, skid entry, ``pt_ready``
    * - ``rcal_arbiter``
      - ``u_arbiter``
-     - bank grant, width and range bins, read address muxes
+     - bank grant, a one-hot lane select for each bank, width and range
+       fractions, each lane's word addresses
    * - ``rcal_credit``
      - ``u_credit``
      - credit input register and credit counter
    * - ``rcal_table_bank``
      - ``g_bank[b].u_saturation_bank``, ``g_bank[b].u_range_bank``
-     - the two macros of one bank (``u_set0``, ``u_set1``), set mux, read
-       register
+     - the two macros of one bank (``u_set0``, ``u_set1``), lookup address
+       mux, set mux, read register
    * - ``rcal_crossbar``
      - ``u_crossbar``
      - selection of each lane's bank words
    * - ``rcal_lane``
      - ``g_lane[l].u_lane``
-     - stages 2 to 9: payload, saturation recovery, range correction, gain term
+     - registers ``stage2`` to ``stage10``: payload, saturation recovery,
+       range correction, gain term
    * - ``rcal_output``
      - ``g_lane[l].u_output``
-     - stages 10 to 12: product, shift, saturation, record register
+     - registers ``stage11``, ``stage12`` and ``record``: product, shift,
+       saturation
    * - ``rcal_temperature``
      - ``u_temperature``
      - board temperature registers
@@ -90,7 +93,11 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 
 In the pipeline table, cycle 0 is the cycle in which ``pt_valid`` and
 ``pt_ready`` are both high, and edge n is the rising edge of ``clk`` at the
-end of cycle n.
+end of cycle n. A lane register named ``stage`` n holds its point during
+cycle n and so loads at edge n - 1. Every multiplication is split over two
+cycles, a reduction of its partial products to a sum and a carry row and
+then their addition, because a whole 12 by 12 product does not fit one cycle
+at the slow corner.
 
 .. list-table:: pipeline without bank conflicts
    :header-rows: 1
@@ -107,10 +114,12 @@ end of cycle n.
      - arbiter, credit counter
      - On each bank the lowest pending lane is granted if the credit count
        is at least ``LANES``, and each granted point takes one credit. Beside
-       the grant, each lane computes its width bin ``j`` and fraction ``u``
-       and its range bin ``k`` and fraction ``v``. Each bank's read address
-       ``{channel[5:2], bin}`` is muxed onto the active macro's pins, whose
-       input latch serves as the pipeline register. At edge 1 the macros
+       the grant, each lane's width bin ``j`` and fraction ``u`` and range
+       fraction ``v`` are formed, the range bin ``k`` having been found in
+       cycle 0 as the beat entered. Each bank receives a one-hot select of
+       its granted lane and muxes that lane's word address
+       ``{channel[5:2], bin}`` onto the active macro's pins, whose input
+       latch serves as the pipeline register. At edge 1 the macros
        latch their addresses and each granted lane's stage 2 register takes
        the point and its bins.
    * - 2
@@ -121,20 +130,39 @@ end of cycle n.
      - read crossbar
      - Each lane selects the saturation and range words of its bank. At edge
        3 the lane register takes the words with the payload.
-   * - 4 to 5
+   * - 4
      - lane
-     - Saturation recovery. The board temperature and ``TEMP_REF`` are read
-       in cycle 4.
-   * - 6 to 9
+     - The three interpolations (recovered intensity, overlap, falloff) are
+       reduced to a sum row and a carry row, and the temperature difference
+       of the point's board is formed from the board temperature and
+       ``TEMP_REF``.
+   * - 5
      - lane
-     - Overlap and falloff interpolation and the range term, and in parallel
-       the gain term and the intensity term.
+     - The interpolations are completed, and the gain term is reduced to a
+       sum and a carry row.
+   * - 6
+     - lane
+     - The gain term is added and clamped, and overlap times falloff is
+       reduced.
+   * - 7
+     - lane
+     - The range term is completed, and intensity times gain term is
+       reduced.
+   * - 8
+     - lane
+     - The intensity term is completed.
+   * - 9
+     - lane
+     - The result register takes both terms and the record fields. It holds
+       no logic, so that the placer can put it beside the output stage across
+       the east macro column.
    * - 10 to 11
      - output
-     - Product, shift left by ``2k`` and saturation to 8 bits.
+     - The product of the two terms is reduced, then added.
    * - 12
      - output
-     - At edge 12 the record register takes the record.
+     - Shift left by ``2k``, saturation to 8 bits, and at edge 12 the record
+       register takes the record.
    * - 13
      - 
      - ``rec_valid`` is high and the record is on ``rec_data``.
@@ -266,20 +294,25 @@ ahead.
      - enabled for the next edge when
    * - ``u_gate_ingress``
      - ingress register, skid entry
-     - ``pt_valid`` is high, or the ingress register or skid entry will hold
-       a point after this edge
+     - the front is active: ``pt_valid`` is high, or the ingress register
+       holds pending points, or the skid entry holds a beat
    * - ``u_gate_read``
      - the 16 macro clock pins, the 8 read registers
-     - the ingress register will hold pending points after this edge, a
-       point is granted in this cycle, or the writer has an access pending
+     - the front is active, or the writer has an access pending
    * - ``g_lane[l].u_gate_lane``
-     - lane ``l``, stages 2 to 9
-     - lane ``l`` will be pending after this edge, is granted in this cycle,
-       or holds a valid point in stages 2 to 8
+     - lane ``l``, its stage 2 to stage 10 registers
+     - the front is active, or lane ``l`` holds a valid point in any register
+       but its result register
    * - ``u_gate_output``
-     - output stage of every lane, stages 10 to 12
-     - a lane holds a valid point in stage 8 or 9, or the output stage in
-       stage 10 or 11
+     - output stage of every lane, stages 11 to 13
+     - a lane holds a valid point in its last two registers, or the output
+       stage in stage 11 or 12
+
+The front activity is taken from ``pt_valid``, the pending mask and the skid
+entry rather than from the grant. It is a superset of what each branch needs
+at the next edge, which costs at most one extra edge at the end of a burst,
+and it keeps the grant logic of cycle 1 off the paths to the enable flops at
+the clock root.
 
 An enable computed a cycle ahead cannot foresee an input. The ingress
 therefore wakes from an ungated sample of ``pt_valid``, and ``pt_ready``
@@ -606,7 +639,7 @@ fast corner. Signals are routed on Metal1 to Metal5 only.
    * - read register to lane register
      - one period, 7.143 - 0.2
      - 6.94 ns for up to 1.8 mm of wire and a 4:1 mux
-   * - lane stage 9 to output stage
+   * - lane result register to output stage
      - 7.143 - 0.2
      - 6.94 ns across the east macro column
 
