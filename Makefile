@@ -1,0 +1,152 @@
+DESIGN ?= rcal
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 8
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
+SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
+
+# kit views, read where they lie
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+LIB_SLOW ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_FAST ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM ?= RM_IHPSG13_1P_256x48_c2_bm_bist
+MACRO_LEFS ?= $(PLATFORM_DIR)/lef/$(SRAM).lef
+# the kit's own SRAM Liberty: the flow platform's copy gives the read outputs a max_capacitance of 6.4e-14 pF
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACRO_LIBS_SLOW ?= $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+MACRO_LIBS_FAST ?= $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# synthesis
+CLOCK_PERIOD_PS ?= 7143
+ABC_DRIVER ?= sg13g2_buf_4
+ABC_LOAD_FF ?= 6
+TIEHI_CELL ?= sg13g2_tiehi L_HI
+TIELO_CELL ?= sg13g2_tielo L_LO
+
+# floorplan
+UTILIZATION ?= 0.53
+ASPECT ?= 1.4
+
+# placement
+PLACE_DENSITY ?= 0.55
+TIMING_DRIVEN ?= 0
+ROUTE_ESTIMATE ?= 1
+SLEW_MARGIN ?= 60
+CAP_MARGIN ?= 20
+SETUP_MARGIN ?= 0
+HOLD_MARGIN ?= 0.03
+REBUFFER_CHAIN ?= 4
+
+# floorplan checks read place.odb, or CHECK_STAGE=global_place
+CHECK_STAGE ?= place
+
+export DESIGN BUILD_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SRAM
+export MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL
+export PLATFORM_DIR UTILIZATION ASPECT PLACE_DENSITY TIMING_DRIVEN ROUTE_ESTIMATE SLEW_MARGIN CAP_MARGIN
+export SETUP_MARGIN HOLD_MARGIN REBUFFER_CHAIN
+export TMPDIR = /tmp
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_splash -threads $(THREADS) -exit
+TOOLS := $(shell $(YOSYS) -V 2>/dev/null | head -1) $(shell openroad -version 2>/dev/null | head -1)
+
+# A stage reruns when the hash of its inputs, its scripts and its settings changes, not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOOLS)'; echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn global-place place layout-picture check-floorplan check-floorplan-faults
+.PHONY: early function ci clean FORCE
+
+all: place
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+scan: $(BUILD_DIR)/scan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+global-place: $(BUILD_DIR)/global_place.odb
+place: $(BUILD_DIR)/place.odb
+
+$(BUILD_DIR)/synth.hash: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(RTL_FILES) $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF))
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
+	$(YOSYS) -c flow/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/synth_stat.txt
+
+$(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v $(SDC_FUNC) FORCE
+	$(call stamp,$(BUILD_DIR)/synth.v $(BUILD_DIR)/hierarchy.tsv $(SDC_FUNC) flow/floorplan.tcl flow/common.tcl,$(UTILIZATION) $(ASPECT) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/floorplan.log; exit 1; }
+
+$(BUILD_DIR)/scan.hash: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/floorplan.odb flow/scan.tcl flow/common.tcl,)
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.hash
+	$(OPENROAD) flow/scan.tcl > $(BUILD_DIR)/scan.log 2>&1 || { tail -20 $(BUILD_DIR)/scan.log; exit 1; }
+
+$(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/scan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/scan.odb flow/pdn.tcl flow/common.tcl,)
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
+	$(OPENROAD) flow/pdn.tcl > $(BUILD_DIR)/pdn.log 2>&1 || { tail -20 $(BUILD_DIR)/pdn.log; exit 1; }
+
+# both modes' constraints are checked on each placed database
+$(BUILD_DIR)/global_place.hash: $(BUILD_DIR)/pdn.odb $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(BUILD_DIR)/pdn.odb $(BUILD_DIR)/hierarchy.tsv $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) $(SDC_SHIFT) flow/global_place.tcl flow/stitch.tcl flow/check_mode.tcl flow/common.tcl,$(PLACE_DENSITY) $(TIMING_DRIVEN))
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.hash
+	$(OPENROAD) flow/global_place.tcl > $(BUILD_DIR)/global_place.log 2>&1 || { tail -30 $(BUILD_DIR)/global_place.log; exit 1; }
+	STAGE=global_place MODE=shift MODE_SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_mode.tcl > $(BUILD_DIR)/global_place_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/global_place_shift.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/global_place.txt
+
+$(BUILD_DIR)/place.hash: $(BUILD_DIR)/global_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/global_place.odb flow/place.tcl flow/check_mode.tcl flow/common.tcl,$(ROUTE_ESTIMATE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REBUFFER_CHAIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.hash
+	$(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || { tail -30 $(BUILD_DIR)/place.log; exit 1; }
+	STAGE=place MODE=shift MODE_SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_mode.tcl > $(BUILD_DIR)/place_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/place_shift.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/place.txt
+
+PICTURE ?= runs/$(DESIGN)_place.png
+PICTURE_WIDTH ?= 560
+PICTURE_LIMIT ?= 300000
+layout-picture: $(BUILD_DIR)/place.odb
+	@mkdir -p $(dir $(PICTURE))
+	PICTURE=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LIMIT=$(PICTURE_LIMIT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+	@ls -l $(PICTURE)
+
+check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	CHECK_DB=$< openroad -no_splash -exit flow/check_floorplan.tcl
+
+# the check must fail on each broken copy of the database
+check-floorplan-faults: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	CHECK_DB=$< openroad -no_splash -exit tests/cases/check_floorplan_faults.tcl
+
+early: $(BUILD_DIR)/global_place.odb signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD_DIR)/early -j $(THREADS)
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# Each part runs even when another has failed, except those that need the global placement; any
+# failure fails the whole.
+ci:
+	@failed=""; \
+	run() { echo "== $$1"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$1 CHECK_STAGE=global_place || failed="$$failed $$1"; \
+	  echo "== $$1: $$(( $$(date +%s) - start )) s"; }; \
+	run function; \
+	run global-place; \
+	case "$$failed" in \
+	  *global-place*) failed="$$failed early check-floorplan check-floorplan-faults";; \
+	  *) run early; run check-floorplan; run check-floorplan-faults;; \
+	esac; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	echo "ci passed"
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
