@@ -62,7 +62,8 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn global-place place layout-picture check-floorplan check-floorplan-faults
-.PHONY: early function ci clean FORCE
+.PHONY: early function ci clean FORCE check-reset-fanin check-reset-fanin-faults reset-xsim reset-xsim-faults
+.PHONY: scan-shift scan-shift-faults own-checks own-check-faults
 
 all: place
 
@@ -130,21 +131,46 @@ early: $(BUILD_DIR)/global_place.odb signoff/$(DESIGN).toml
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
+# own checks: reset fan-in of the macro pins, four-state reset, scan shift
+check-reset-fanin: $(BUILD_DIR)/synth.v $(BUILD_DIR)/$(CHECK_STAGE).odb
+	CHECK_DESIGN=$(BUILD_DIR)/synth.v openroad -no_splash -exit flow/check_reset_fanin.tcl
+	CHECK_DESIGN=$(BUILD_DIR)/$(CHECK_STAGE).odb openroad -no_splash -exit flow/check_reset_fanin.tcl
+
+check-reset-fanin-faults: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	CHECK_DESIGN=$< openroad -no_splash -exit tests/cases/reset_fanin_faults.tcl
+
+reset-xsim: $(BUILD_DIR)/synth.v
+	NETLIST=$< XSIM_DIR=$(BUILD_DIR)/reset_xsim tests/reset_xsim/run.sh
+
+reset-xsim-faults: $(BUILD_DIR)/synth.v
+	NETLIST=$< XSIM_DIR=$(BUILD_DIR)/reset_xsim_faults tests/cases/reset_xsim_faults.sh
+
+scan-shift: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	SCAN_DB=$< SCAN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt SCAN_DIR=$(BUILD_DIR)/scan_shift tests/scan_shift/run.sh
+
+scan-shift-faults: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	SCAN_DB=$< SCAN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt openroad -no_splash -exit tests/cases/scan_shift_faults.tcl
+
+own-checks: check-reset-fanin reset-xsim scan-shift
+own-check-faults: check-reset-fanin-faults reset-xsim-faults scan-shift-faults
+
 # Each part runs even when another has failed, except those that need the global placement; any
 # failure fails the whole.
 ci:
-	@failed=""; \
+	@failed=""; passed=0; \
 	run() { echo "== $$1"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$1 CHECK_STAGE=global_place || failed="$$failed $$1"; \
+	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=global_place; then passed=$$((passed + 1)); else failed="$$failed $$1"; fi; \
 	  echo "== $$1: $$(( $$(date +%s) - start )) s"; }; \
 	run function; \
 	run global-place; \
 	case "$$failed" in \
-	  *global-place*) failed="$$failed early check-floorplan check-floorplan-faults";; \
-	  *) run early; run check-floorplan; run check-floorplan-faults;; \
+	  *global-place*) failed="$$failed early check-floorplan check-floorplan-faults own-checks own-check-faults";; \
+	  *) run early; run check-floorplan; run check-floorplan-faults; run own-checks; run own-check-faults;; \
 	esac; \
-	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
-	echo "ci passed"
+	count=$$(echo $$failed | wc -w); \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; fi; \
+	echo "ci: $$passed passed, $$count failed"; \
+	[ -z "$$failed" ]
 
 clean:
 	rm -rf $(BUILD_DIR)
