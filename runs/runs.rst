@@ -1,0 +1,37 @@
+rcal runs
+=========
+
+Each row is a run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty, hold at the fast
+corner, both on placement parasitics unless the stage says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - :doc:`01_first_placement`
+     - 12870a8
+     - placement, global-route estimate
+     - -1.021 (-3.615 at the estimate)
+     - -11.28
+     - -0.018
+     - 1
+     - not routed
+     - 772,748
+   * - :doc:`02_placement_cycle1`
+     - 1b6ef72
+     - placement, global-route estimate
+     - +0.089 (-0.467 at the estimate)
+     - 0.00
+     - +0.045
+     - 0
+     - not routed
+     - 773,628
