@@ -17,7 +17,7 @@ corner, both on placement parasitics unless the stage says otherwise.
      - overflow
      - DRC
      - cell area (um2)
-   * - :doc:`01_first_placement`
+   * - 01_first_placement
      - 12870a8
      - placement, global-route estimate
      - -1.021 (-3.615 at the estimate)
@@ -26,7 +26,7 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 1
      - not routed
      - 772,748
-   * - :doc:`02_placement_cycle1`
+   * - 02_placement_cycle1
      - 1b6ef72
      - placement, global-route estimate
      - +0.089 (-0.467 at the estimate)
