@@ -1,3 +1,8 @@
+# the kit and the flow's platform views, where this machine keeps them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 DESIGN ?= rcal
 BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 8
