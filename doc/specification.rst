@@ -566,14 +566,23 @@ require.
 Power grid
 ----------
 
-The grid has Metal1 followpins on the standard-cell rows, horizontal Metal5
-straps, and vertical TopMetal1 straps that carry the block's supply pins.
-The Metal5 straps also cross the macros' Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``) and connect them. Over the macro columns the Metal5
-straps are spaced to keep most Metal5 tracks free for the signals that cross
-there. TopMetal2 holds nothing of the block and is left to the SoC, whose
-TopMetal2 straps feed the block where they cross its TopMetal1 straps. Strap
-widths and pitches are set for a static drop of at most 3% on each rail.
+The grid has Metal1 followpins on the standard-cell rows and vertical
+TopMetal1 straps, 6 um wide in pairs at a 75.6 um pitch, which carry the
+block's supply pins. Via stacks join the rails to the TopMetal1 straps
+directly. Metal5 straps lie only over the macros, four 4 um straps across
+each macro at a 63 um pitch, joined down to the macros' Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and up to TopMetal1. They take about 13%
+of the Metal5 tracks over the macro columns, and the rest are left to the
+signals that cross there. Metal5 straps over the standard-cell regions were
+dropped, because they blocked the via stacks from Metal1 to TopMetal1.
+TopMetal2 holds nothing of the block and is left to the SoC, whose TopMetal2
+straps feed the block where they cross its TopMetal1 straps.
+
+The drop is set by the Metal1 rail between two TopMetal1 straps. A rail of
+0.44 um carries its row's current for at most half a strap pitch, 37.8 um,
+before it reaches a via stack. The static drop on each rail must be at most
+3%, 32 mV at 1.08 V, of which the block's own grid takes its share below the
+SoC's. The drop has not been measured on a routed database yet.
 
 Clock tree
 ----------
