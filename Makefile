@@ -115,6 +115,8 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.hash
 	STAGE=place MODE=shift MODE_SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_mode.tcl > $(BUILD_DIR)/place_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/place_shift.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/place.txt
 
+include flow/post_place.mk
+
 PICTURE ?= runs/$(DESIGN)_place.png
 PICTURE_WIDTH ?= 560
 PICTURE_LIMIT ?= 300000

@@ -35,3 +35,12 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - not routed
      - 773,628
+   * - 03_clock_tree
+     - 1b6ef72
+     - clock tree, placement parasitics
+     - +0.031
+     - 0.00
+     - +0.021
+     - not routed
+     - not routed
+     - not measured

@@ -1,0 +1,118 @@
+source flow/common.tcl
+
+set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set started [clock seconds]
+
+# The extraction rules are nominal. The slow corner takes 12% more capacitance and the fast one 12%
+# less, the spread of the kit's other rule sets.
+set capacitance_scale {slow 1.12 fast 0.88}
+proc scaled_spef {corner} {
+  return $::out/final_$corner.spef
+}
+
+# A Liberty view is written in a session with its own corner alone: with both loaded, the fast
+# view takes the slow clock-to-output. The ports' driving cells stay out of its arcs.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  read_physical
+  read_liberty [expr {$corner eq "slow" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
+  foreach lib [expr {$corner eq "slow" ? $::env(MACRO_LIBS_SLOW) : $::env(MACRO_LIBS_FAST)}] {
+    read_liberty $lib
+  }
+  read_db $out/final.odb
+  read_spef [scaled_spef $corner]
+  set ::clock_tree_built 1
+  source_sdc $::env(SDC_FUNC)
+  set_drive 0 [all_inputs]
+  write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+  exit
+}
+
+load_stage route
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+source_sdc $::env(SDC_FUNC)
+set block [block]
+
+# Metal fill to the kit's density rules. TopMetal2 is left to the SoC, so its fill is taken out again.
+if {$::env(METAL_FILL)} {
+  density_fill -rules $::env(PLATFORM_DIR)/fill.json
+  foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
+      odb::dbFill_destroy $fill
+    }
+  }
+}
+
+# Database, DEF and hand-off views are written before extraction, which drops the router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v
+write_abstract_lef -bloat_occupied_layers $out/final.lef
+write_sdc -no_timestamp $out/final.sdc
+
+# parasitics at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $out/final.spef
+foreach corner {slow fast} {
+  set scale [dict get $capacitance_scale $corner]
+  exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $out/final.spef > [scaled_spef $corner]
+  read_spef -corner $corner [scaled_spef $corner]
+}
+
+# Timing with the extracted parasitics: setup and hold at each corner, functional mode.
+proc slack {side corner} {
+  set worst [sta::worst_slack -$side -scene $corner]
+  set total [sta::total_negative_slack -$side -scene $corner]
+  return [format "WNS %7.3f ns, TNS %8.2f ns" $worst $total]
+}
+set timing $reports/final_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 3 > $timing
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 3 >> $timing
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+
+# clock latency of the registers at each corner, midway between early and late
+sta::worst_slack_cmd max
+set latencies [::clock_arrival::latencies]
+set clock_lines {}
+dict for {clock pins} $latencies {
+  foreach corner {slow fast} {
+    set values [lsort -real [lmap {pin corners} $pins {dict get $corners $corner}]]
+    lappend clock_lines [format "%-7s %-5s %5d registers, latency %.3f to %.3f ns, mean %.3f ns" $clock $corner \
+      [llength $values] [expr {1e9 * [lindex $values 0]}] [expr {1e9 * [lindex $values end]}] \
+      [expr {1e9 * [tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+
+# antennas, router markers and wire length
+set antenna_messages [capture $reports/final_antenna.txt {check_antennas -verbose}]
+set antenna_nets unknown
+regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets
+set markers unknown
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set wire_length unknown
+set file [open $reports/route.txt]
+regexp -line {^signal wire length (.*)$} [read $file] -> wire_length
+close $file
+
+set file [open $reports/final.txt w]
+puts $file "extracted parasitics ([file tail $rules], capacitance x1.12 slow, x0.88 fast), functional mode"
+foreach corner {slow fast} {
+  puts $file [format "%-5s setup %s; hold %s" $corner [slack max $corner] [slack min $corner]]
+}
+puts $file [format "slew, capacitance and fanout violations: %d, %d, %d" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+foreach line $clock_lines {
+  puts $file $line
+}
+puts $file "router markers $markers"
+puts $file "antenna violations: $antenna_nets nets"
+puts $file "signal wire length $wire_length (detailed router)"
+puts $file [format "stage %d s" [expr {[clock seconds] - $started}]]
+close $file

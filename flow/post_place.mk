@@ -1,0 +1,59 @@
+# clock tree
+CTS_SEGMENT_LENGTH ?= 400
+CTS_TAP_SINKS ?= 64
+CTS_ENABLE_DELAY ?= 0.5
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE ?= 100
+
+# routing
+ROUTE_ADJUST_METAL2 ?= 0.65
+ROUTE_ADJUST_METAL3 ?= 0.5
+ROUTE_ADJUST_UPPER ?= 0.15
+ROUTE_REPAIR ?= 0
+ROUTE_ITERATIONS ?= 64
+ROUTE_REPAIR_ROUNDS ?= 3
+
+# finishing
+METAL_FILL ?= 1
+GDS_FILES ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
+KLAYOUT ?= klayout
+# The SRAM's layout leaves some of its own cells empty.
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+export CTS_SEGMENT_LENGTH CTS_TAP_SINKS CTS_ENABLE_DELAY CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
+export ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_REPAIR ROUTE_ITERATIONS ROUTE_REPAIR_ROUNDS METAL_FILL
+
+.PHONY: cts route finish
+
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb $(SDC_FUNC) FORCE
+	$(call stamp,$(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) flow/cts.tcl flow/common.tcl,$(CTS_SEGMENT_LENGTH) $(CTS_TAP_SINKS) $(CTS_ENABLE_DELAY) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
+	$(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || { tail -30 $(BUILD_DIR)/cts.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/cts.txt
+
+$(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/cts.odb $(SDC_FUNC) flow/route.tcl flow/common.tcl,$(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_REPAIR) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
+	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/route.txt
+
+# The stream reads the LEFs named in its own technology file, so that vias and pins survive from any folder.
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/finish.tcl flow/common.tcl $(GDS_FILES),$(METAL_FILL) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
+	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || { tail -30 $(BUILD_DIR)/finish.log; exit 1; }
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/view_$$corner.log 2>&1 || { tail -20 $(BUILD_DIR)/view_$$corner.log; exit 1; }; \
+	done
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  -e 's|<map-file>.*</map-file>|<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>|' \
+	  $(PLATFORM_DIR)/sg13g2.lyt > $(BUILD_DIR)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/stream.log 2>&1 || { tail -20 $(BUILD_DIR)/stream.log; rm -f $@; exit 1; }
+	$(PYTHON_EXE) flow/check_stream.py $@ $(BUILD_DIR)/final.def >> $(BUILD_DIR)/reports/final.txt || { rm -f $@; exit 1; }
+	@cat $(BUILD_DIR)/reports/final.txt
