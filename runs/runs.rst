@@ -44,3 +44,12 @@ corner, both on placement parasitics unless the stage says otherwise.
      - not routed
      - not routed
      - not measured
+   * - 04_first_route
+     - 1b6ef72
+     - detailed route, failed after routing
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 12 router markers, 26 antenna nets
+     - not measured
