@@ -591,9 +591,17 @@ The ``clk`` root is at the south end of the spine, above the ``clk`` pin.
 The branch gates and their enable flops are placed within about 100 um of the
 root. The farthest flops are about 2.4 mm from the root, so the trunk from the
 root to the gates and on to each region is built by script rather than left
-to the tree builder. The insertion delay must be at most 3.0 ns at the slow
-corner. It is estimated at about 2.1 ns with a scripted trunk, against 2.9 to
-3.2 ns with the builder's stock settings.
+to the tree builder. The script splits each branch's registers by fence
+into taps of at most 64, merges the taps into a trunk of equal wire length
+with repeaters at most 400 um apart, and leaves only the leaf trees below
+the taps to the tree builder, within the kit's fanout limit of 8. Delay
+buffers ahead of the early taps balance the branches. The enable registers
+are clocked 0.5 ns after the rest, because their inputs come from across the
+die while their outputs reach only the gate beside them.
+
+The insertion delay must be at most 3.0 ns at the slow corner. The first
+tree gives 2.345 ns on average and 2.902 ns at most, on the enable
+registers (run record 03).
 
 The port budgets are counted from the mean clock arrival at the registers
 on port paths, which sign-off requires to lie within 2% of the period or
