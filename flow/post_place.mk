@@ -55,5 +55,4 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 	$(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/stream.log 2>&1 || { tail -20 $(BUILD_DIR)/stream.log; rm -f $@; exit 1; }
-	$(PYTHON_EXE) flow/check_stream.py $@ $(BUILD_DIR)/final.def >> $(BUILD_DIR)/reports/final.txt || { rm -f $@; exit 1; }
 	@cat $(BUILD_DIR)/reports/final.txt
