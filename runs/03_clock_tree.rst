@@ -102,6 +102,27 @@ every enable register within 59 um.
      - none
      - 2.902 ns
 
+Output budget of revision B
+---------------------------
+
+The second review feared that the record register's insertion delay would
+leave revision B too little time for the output path. Port budgets count
+from the mean clock arrival at the port registers, so the path was timed on
+a clock tree built by the same script from an earlier placement (RTL of
+commit 12870a8, whose output stage is unchanged since), once with revision
+A's output delay and once with revision B's 3.57 ns, at the slow corner::
+
+    rec_data[38] (output)   required 6.48   actual 3.89   slack 2.58   (2.86 ns, revision A)
+    rec_data[38] (output)   required 5.80   actual 3.89   slack 1.90   (3.57 ns, revision B)
+
+    2.419 ^ g_lane_0_.u_output.record[38]_reg/CLK   clock network delay (propagated)
+    3.309 ^ g_lane_0_.u_output.record[38]_reg/Q
+    3.885 ^ output2293/X (sg13g2_buf_1)
+
+The insertion delay of 2.42 ns appears at both ends of the path and cancels.
+Revision B keeps 1.90 ns for the longer wire to the north edge, which is
+about 0.8 mm from the record registers.
+
 Not checked
 -----------
 
