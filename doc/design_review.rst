@@ -147,8 +147,9 @@ rcal specification and the rcal interface include every fix.
        that mean. The insertion delay thus drops out of every port budget,
        and revision B keeps 3.37 ns from the record register's own clock.
        An early output branch would gain nothing under this rule.
-     - Sign-off timing of ``rcal`` and ``rcal_revb``: output budgets and
-       port register spread at both corners.
+     - The output paths timed on the first clock tree with revision B's
+       output delay: 1.90 ns of slack before the wire to the north edge (run
+       record 03). Sign-off timing of ``rcal`` and ``rcal_revb`` once routed.
    * - S3
      - high
      - An asynchronous reset assertion could move the macros' read
