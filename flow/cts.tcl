@@ -47,12 +47,14 @@ proc loads_of {net} {
   return $loads
 }
 
-# buffer centred on a point, joined to the fence there; returns its output net
+# Buffer centred on a point, joined to the fence there; returns its output net. The net takes a name
+# of its own, because a SPEF reader takes a node of a net named like an instance for that
+# instance's pin.
 proc add_buffer {name cell x y input} {
   set inst [odb::dbInst_create [block] [master $cell] $name]
   place_centre $inst $x $y
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   join_nearest_fence $inst $x $y $::areas
@@ -304,12 +306,11 @@ proc build_path {branch net path} {
 proc build_node {branch id net} {
   set children [node $id children]
   if {[llength $children] == 0} {
-    set name clock_tap_${branch}_[incr ::tap_count($branch)]
-    set tap [add_buffer $name $::trunk_cell [node $id x] [node $id y] $net]
+    set tap [add_buffer clock_tap_${branch}_[incr ::tap_count($branch)] $::trunk_cell [node $id x] [node $id y] $net]
     foreach sink [node $id sinks] {
       [lindex $sink 0] connect $tap
     }
-    lappend ::taps [dict create branch $branch net $name sinks [lmap sink [node $id sinks] {lindex $sink 0}]]
+    lappend ::taps [dict create branch $branch net [$tap getName] sinks [lmap sink [node $id sinks] {lindex $sink 0}]]
     return
   }
   set out [add_buffer clock_trunk_${branch}_[incr ::buffer_count($branch)] $::trunk_cell [node $id x] [node $id y] $net]

@@ -93,7 +93,7 @@ regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets
 set markers unknown
 if {[file exists $reports/route_drc.rpt]} {
   set file [open $reports/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  set markers [llength [lsort -unique [regexp -all -inline -line {bbox = .*$} [read $file]]]]
   close $file
 }
 set wire_length unknown

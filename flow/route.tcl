@@ -71,14 +71,15 @@ proc route_details {} {
   regexp -line {^Total wire length = ([0-9.]+) um} $messages -> ::wire_length
   regexp -line {^Total number of vias = ([0-9]+)} $messages -> ::vias
 }
-proc marker_nets {} {
+# router markers, each place counted once
+proc router_markers {} {
   if {![file exists $::reports/route_drc.rpt]} {
-    return {0 {}}
+    return 0
   }
   set file [open $::reports/route_drc.rpt]
-  set text [read $file]
+  set places [lsort -unique [regexp -all -inline -line {bbox = .*$} [read $file]]]
   close $file
-  return [list [regexp -all -line {^\s*violation type:} $text] [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]]
+  return [llength $places]
 }
 proc antenna_nets {log} {
   set messages [capture $log {check_antennas -verbose}]
@@ -92,29 +93,21 @@ set detailed_started [clock seconds]
 route_details
 write_db $out/route.odb
 
-# Antenna violations left by the detailed router get diodes, for which the fill makes room, and
-# nets with router markers lose their wires; the router then takes only those nets again.
+# Antenna violations left by the detailed router get diodes, for which the fill makes room; the
+# router then takes the changed nets again.
 set rounds 0
 while 1 {
-  lassign [marker_nets] markers nets
+  set markers [router_markers]
   set antennas [antenna_nets $reports/route_antenna_$rounds.txt]
   lappend stages "detailed route round $rounds: $markers router markers, $antennas antenna violations"
-  if {($markers == 0 && $antennas == 0) || $rounds == $::env(ROUTE_REPAIR_ROUNDS)} {
+  if {$antennas == 0 || $rounds == $::env(ROUTE_REPAIR_ROUNDS)} {
     break
   }
   incr rounds
-  if {$antennas > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-  }
-  foreach name $nets {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
   route_details
   write_db $out/route.odb
 }
