@@ -53,3 +53,12 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 12 router markers, 26 antenna nets
      - not measured
+   * - 05_second_route
+     - 1b6ef72
+     - detailed route, first routed database
+     - -0.214 (route estimate)
+     - -0.63
+     - -0.445 (route estimate)
+     - 0
+     - 13 router markers, 0 antenna nets
+     - not measured

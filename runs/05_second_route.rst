@@ -1,0 +1,71 @@
+Second detailed route
+=====================
+
+The routing stage again, on a clock tree rebuilt from the same placed
+database (RTL of commit 1b6ef72), with detailed routing cut to 16 iterations
+and repair rounds that add antenna diodes and route the changed nets again.
+Timing repair after global routing was off in this run. It gave the first
+routed database of revision A.
+
+Report lines
+------------
+
+::
+
+    after global route              setup WNS -0.390 ns, TNS  -2.20 ns (slow); hold WNS -0.568 ns, TNS -126.98 ns (fast)
+    detailed route round 0: 12 router markers, 26 antenna violations
+    detailed route round 1: 13 router markers, 0 antenna violations
+    after detailed route (estimate) setup WNS -0.214 ns, TNS -0.63 ns (slow); hold WNS -0.445 ns, TNS -50.30 ns (fast)
+    global route: usage 31.23%, overflow 0
+    antenna diodes 575
+    signal wire length 3773893 um, vias 366015
+    global route 21 s, detailed route 1052 s, stage 1107 s
+
+Cause and fix
+-------------
+
+The 16 iterations reached the same 12 markers that 64 had reached in the
+first route, in 18 minutes instead of 55. One round of antenna repair placed
+575 diodes and cleared all 26 antenna nets. The 13 markers left are 8 Metal2
+spacing faults and 15 Metal2 shorts, all at the two end pins of the set 1
+(MX) macros of the west column, at x = 117.5 um and 707.2 um, where the
+router reaches the macro's outermost pins along its edge. They have not been
+repaired yet.
+
+Hold at the fast corner broke once wires were estimated from the routes:
+-0.568 ns after global routing and -0.445 ns after detailed routing, against
++0.021 ns on placement parasitics after the clock tree. The tree's hold
+repair had seen placement wires only. Timing repair after global routing is
+therefore on by default from commit b465a1c (the flow setting
+``ROUTE_REPAIR``), and was not part of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first route (run 04)
+     - this run
+   * - detailed iterations
+     - 64
+     - 16, then one repair round
+   * - router markers
+     - 12
+     - 13
+   * - antenna nets
+     - 26
+     - 0
+   * - detailed routing time
+     - 55 min
+     - 18 min
+   * - slow setup WNS, route estimate
+     - not measured
+     - -0.214 ns
+   * - fast hold WNS, route estimate
+     - not measured
+     - -0.445 ns
+
+Not checked
+-----------
+
+No extracted-parasitics timing and no sign-off run were made on this
+database. The markers and the hold misses stand open.
