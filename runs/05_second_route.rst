@@ -64,8 +64,28 @@ therefore on by default from commit b465a1c (the flow setting
      - not measured
      - -0.445 ns
 
+Final database and extraction
+-----------------------------
+
+``flow/finish.tcl`` then wrote the final database, DEF, netlist, SDC and
+GDS, and timed the design on parasitics extracted with the kit's rules::
+
+    slow  setup WNS  -0.574 ns, TNS -5.07 ns; hold WNS -0.045 ns, TNS -0.05 ns
+    fast  setup WNS   2.902 ns, TNS  0.00 ns; hold WNS -0.053 ns, TNS -0.08 ns
+    slew, capacitance and fanout violations: 0, 0, 32
+    router markers 13
+    antenna violations: 0 nets
+
+The extraction is not trustworthy on the clock. This tree still named each
+trunk net like the buffer that drives it, and the SPEF reader took nodes of
+such a net for that buffer's pins (``STA-1652 pin clock_trunk_read_13:37 not
+found``), so those nets lost their parasitics and the reported latencies,
+1.376 to 2.508 ns at the slow corner, are too low. The clock script now
+names the nets apart from their buffers. The 32 fanout violations were not
+read.
+
 Not checked
 -----------
 
-No extracted-parasitics timing and no sign-off run were made on this
-database. The markers and the hold misses stand open.
+No whole sign-off run was made on this database. The markers, the hold
+misses and the setup miss at the slow corner stand open.
