@@ -84,6 +84,24 @@ found``), so those nets lost their parasitics and the reported latencies,
 names the nets apart from their buffers. The 32 fanout violations were not
 read.
 
+Sign-off checks on the final database
+-------------------------------------
+
+``signoff run signoff/rcal.toml --only
+placement,macros,grid,antenna,structure,crossings,size`` on this database::
+
+    PASS  size         2 of 2 items passed
+    ERROR structure    yosys exited with 1: final.v:57427: ERROR: Cannot add cell
+                       `\clock_delay_ingress_178' because a signal with the same name was already created
+    ERROR crossings    (the same)
+    placement, grid, macros, antenna: every item passed but the pending rows
+    figures: synth_cells=43944 die_area_um2=3.529e+06 core_area_um2=3.4471e+06 cell_area_um2=8.2267e+05
+
+Placement, macros, grid and antenna pass on the routed database, so their
+pending rows were removed. Structure and crossings cannot read the final
+netlist for the same cause as the extraction fault above: a clock net named
+like a cell. They passed on the placed netlist.
+
 Not checked
 -----------
 
