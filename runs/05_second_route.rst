@@ -102,8 +102,32 @@ pending rows were removed. Structure and crossings cannot read the final
 netlist for the same cause as the extraction fault above: a clock net named
 like a cell. They passed on the placed netlist.
 
+The timing and routing groups, ``--only
+routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``,
+on the same database::
+
+    PASS  corners, sdc, constrained, exceptions (every item but the pending rows)
+    OPEN  parasitics  270 of 55336 loaded nets have no or partial parasitics: clock_root, clock_trunk_lane0_0, ...
+    OPEN  slack       setup/func/slow_1p08V_125C: -0.57369 ns, g_lane_3_.u_lane.stage3_location[19]_reg/Q
+                      to g_lane_3_.u_lane.stage4_range_word[16]_reg/D; 43 of 12853 endpoints miss
+                      hold/func/fast_1p32V_m40C: -0.052459 ns, scan_in[3] to
+                      g_lane_0_.u_lane.stage6_gain_carry[19]_reg/SCD
+    OPEN  clocks      port_skew/func/slow_1p08V_125C/clk: 0.53656 ns (at most 0.5), ingress_enable_q_reg/CLK
+                      slew/func/typ_1p20V_25C: 151.81 ps (at most 150), 5 of 5575 pins over
+    OPEN  electrical  port_buffers: 15 ports meet logic with no buffer or pad between: scan_in[0], ...
+    OPEN  routing     4 Metal2 spacing, 7 Metal2 short markers, 6 shorts to VDD and VSS
+    figures: wire_length_um=3.7738e+06 setup_slack_ns=-0.57369 hold_slack_ns=-0.052459
+
+The worst setup path is the one that the placement run named: lane 3's
+crossbar select crosses 2 mm of spine to the range word registers beside
+range bank 3. The port register spread comes from the enable registers,
+which the clock script delays by 0.5 ns on purpose, but which also sit on
+port paths from ``pt_valid``. The clock-pin slews over 150 ps are on read
+registers at the end of the read branch's longest taps.
+
 Not checked
 -----------
 
-No whole sign-off run was made on this database. The markers, the hold
+No whole sign-off run was made on this database: gate simulation,
+equivalence, power, IR drop, DRC and LVS were not run. The markers, the hold
 misses and the setup miss at the slow corner stand open.
