@@ -240,9 +240,33 @@ proc merge {a b} {
   set length [expr {max($la + $t, $lb + $distance - $t)}]
   return [new_node {*}$point $length [list [list $a $path_a] [list $b $path_b]] {}]
 }
+# Metal2 to Metal4 are blocked over the macros and Metal5 runs across them, so a trunk that runs up
+# or down over a macro column detours round it. A merge that needs such a run pays twice its length,
+# which sends the read branch along the channels into the spine.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[is_macro $inst]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc upright_over_macros {x y0 y1} {
+  set length 0
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1} {
+      set length [expr {$length + max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+    }
+  }
+  return $length
+}
 proc cost {a b} {
+  if {[node $b y] < [node $a y]} {
+    lassign [list $b $a] a b
+  }
   set distance [expr {abs([node $a x] - [node $b x]) + abs([node $a y] - [node $b y])}]
-  return [expr {$distance + abs([node $a length] - [node $b length])}]
+  set detour [upright_over_macros [node $b x] [node $a y] [node $b y]]
+  return [expr {$distance + abs([node $a length] - [node $b length]) + 2 * $detour}]
 }
 proc trunk_tree {sinks limit} {
   set groups [dict create]

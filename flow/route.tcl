@@ -35,13 +35,14 @@ estimate_parasitics -global_routing
 lappend stages [timing_line "after global route"]
 set global_seconds [expr {[clock seconds] - $started}]
 
-# Repair at global route with the scan pins free, as after the tree. Moved and new cells are legalized
-# and only their nets routed again.
+# Repair at global route with the scan pins free, as after the tree. Extracted parasitics read worse
+# than the global routes here, so the repair keeps margins of its own. Moved and new cells are
+# legalized and only their nets routed again.
 if {$::env(ROUTE_REPAIR)} {
   global_route -start_incremental
   unset_case_analysis $test_pins
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 2
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   set_case_analysis 0 $test_pins
