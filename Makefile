@@ -102,14 +102,14 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
 
 # both modes' constraints are checked on each placed database
 $(BUILD_DIR)/global_place.hash: $(BUILD_DIR)/pdn.odb $(SDC_FUNC) $(SDC_SHIFT) FORCE
-	$(call stamp,$(BUILD_DIR)/pdn.odb $(BUILD_DIR)/hierarchy.tsv $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) $(SDC_SHIFT) flow/global_place.tcl flow/stitch.tcl flow/check_mode.tcl flow/common.tcl,$(PLACE_DENSITY) $(TIMING_DRIVEN))
+	$(call stamp,$(BUILD_DIR)/pdn.odb $(BUILD_DIR)/hierarchy.tsv $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) $(SDC_SHIFT) flow/global_place.tcl flow/stitch.tcl flow/check_mode.tcl flow/common.tcl flow/wire_rc.tcl,$(PLACE_DENSITY) $(TIMING_DRIVEN))
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.hash
 	$(OPENROAD) flow/global_place.tcl > $(BUILD_DIR)/global_place.log 2>&1 || { tail -30 $(BUILD_DIR)/global_place.log; exit 1; }
 	STAGE=global_place MODE=shift MODE_SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_mode.tcl > $(BUILD_DIR)/global_place_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/global_place_shift.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/global_place.txt
 
 $(BUILD_DIR)/place.hash: $(BUILD_DIR)/global_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/global_place.odb flow/place.tcl flow/check_mode.tcl flow/common.tcl,$(ROUTE_ESTIMATE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REBUFFER_CHAIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/global_place.odb flow/place.tcl flow/check_mode.tcl flow/common.tcl flow/wire_rc.tcl,$(ROUTE_ESTIMATE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REBUFFER_CHAIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.hash
 	$(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || { tail -30 $(BUILD_DIR)/place.log; exit 1; }
 	STAGE=place MODE=shift MODE_SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_mode.tcl > $(BUILD_DIR)/place_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/place_shift.log; exit 1; }
@@ -160,6 +160,64 @@ scan-shift-faults: $(BUILD_DIR)/$(CHECK_STAGE).odb
 
 own-checks: check-reset-fanin reset-xsim scan-shift
 own-check-faults: check-reset-fanin-faults reset-xsim-faults scan-shift-faults
+
+# own checks of the final layout: insertion delay, outline, TopMetal2 spacing, idle power
+PYTHON_EXE ?= python3
+FINAL_DB ?= $(BUILD_DIR)/final.odb
+.PHONY: insertion-delay insertion-delay-fault outline outline-fault tm2-spacing tm2-spacing-fault
+.PHONY: idle-power idle-power-fault final-checks final-check-faults signoff
+
+insertion-delay:
+	FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(BUILD_DIR)/final_slow.spef openroad -no_splash -exit tests/final_layout/insertion.tcl
+
+insertion-delay-fault:
+	! FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(BUILD_DIR)/final_slow.spef INSERTION_EXTRA=tests/cases/insertion_fault.tcl \
+	  openroad -no_splash -exit tests/final_layout/insertion.tcl
+
+outline:
+	FINAL_DB=$(FINAL_DB) START_DB=$(BUILD_DIR)/scan.odb openroad -no_splash -exit tests/final_layout/outline.tcl
+
+outline-fault:
+	! FINAL_DB=$(FINAL_DB) START_DB=$(BUILD_DIR)/scan.odb OUTLINE_EXTRA=tests/cases/outline_fault.tcl \
+	  openroad -no_splash -exit tests/final_layout/outline.tcl
+
+tm2-spacing:
+	$(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(BUILD_DIR)/final.gds
+
+tm2-spacing-fault:
+	mkdir -p $(BUILD_DIR)/tm2_cases
+	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py bad $(BUILD_DIR)/tm2_cases/bad.gds
+	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py good $(BUILD_DIR)/tm2_cases/good.gds
+	! $(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(BUILD_DIR)/tm2_cases/bad.gds
+	$(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(BUILD_DIR)/tm2_cases/good.gds
+
+idle-power:
+	POWER_DB=$(FINAL_DB) POWER_SPEF=$(BUILD_DIR)/final.spef POWER_DIR=$(BUILD_DIR)/idle_power tests/idle_power/run.sh
+
+idle-power-fault:
+	POWER_DB=$(FINAL_DB) POWER_SPEF=$(BUILD_DIR)/final.spef POWER_DIR=$(BUILD_DIR)/idle_power_fault tests/cases/idle_power_fault.sh
+
+final-checks: insertion-delay outline tm2-spacing idle-power
+final-check-faults: insertion-delay-fault outline-fault tm2-spacing-fault idle-power-fault
+
+# The whole sign-off: every level rebuilt as needed up to the GDS, the command in both modes, then the
+# own checks on the final layout. Every part runs; any failure fails the whole.
+signoff:
+	@$(MAKE) --no-print-directory finish || exit 1; \
+	failed=""; passed=0; \
+	run() { echo "== $$1"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=final; then passed=$$((passed + 1)); else failed="$$failed $$1"; fi; \
+	  echo "== $$1: $$(( $$(date +%s) - start )) s"; }; \
+	run signoff-run; \
+	for part in own-checks own-check-faults final-checks final-check-faults; do run $$part; done; \
+	count=$$(echo $$failed | wc -w); \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; fi; \
+	echo "signoff: $$passed passed, $$count failed"; \
+	[ -z "$$failed" ]
+
+.PHONY: signoff-run
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
 
 # Each part runs even when another has failed, except those that need the global placement; any
 # failure fails the whole.

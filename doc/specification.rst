@@ -352,6 +352,13 @@ such pin moves in the normal launch window, and the clear paths are timed
 into the macro pins like any data path. A lookup cut short by the reset is
 discarded.
 
+The core reset reaches some 5,500 registers across the die and is timed by
+their recovery and removal checks. It is distributed as a tree that
+placement builds before any other repair: the registers are split by
+position into groups of at most eight, each group gets a buffer at its
+centre, and the buffers are grouped the same way up to the synchronizer, in
+four levels. Repair then only adds repeaters on the long upper wires.
+
 ``reg_rst_n`` resets the ``regclk`` domain through ``rcal_reset_sync``. It is
 asserted as soon as ``reg_rst_n`` falls, which drops ``reg_ack``, and
 released at the second ``regclk`` edge after ``reg_rst_n`` rises. No macro
@@ -538,6 +545,13 @@ The widths of the first cut (130, 600 and 200 um) and the two columns sum to
 hold 0.60 mm2 at 50%, which matches the estimate. The widths are set again
 from each region's measured cell area at the first placement.
 
+Standard-cell rows stop 40 um from each macro in x, the halo, and 4 um from
+it in y. A row that ended at a macro's edge would carry a Metal1 rail up to
+the macro's own Metal1, and a rail that reached a TopMetal1 strap over the
+macro would drop its via stack onto the macro's outermost pins. The first
+row above or below a macro keeps its n-well at least 1.8 um from the macro's
+well.
+
 Signals cross the macro columns only on Metal5. The east strip begins at
 1,939.9 um, east of 60% of the width (1,284.0 um), as revision B's pins
 require.
@@ -596,16 +610,18 @@ into taps of at most 64, merges the taps into a trunk of equal wire length
 with repeaters at most 400 um apart, and leaves only the leaf trees below
 the taps to the tree builder, within the kit's fanout limit of 8. Delay
 buffers ahead of the early taps balance the branches. The enable registers
-are clocked 0.5 ns after the rest, because their inputs come from across the
-die while their outputs reach only the gate beside them.
+are clocked 0.35 ns after the rest, because their inputs come from across the
+die while their outputs reach only the gate beside them. They are also port
+registers, so the offset stays under the 0.5 ns that sign-off allows
+between a port register and the mean.
 
 The insertion delay must be at most 3.0 ns at the slow corner. The first
 tree gives 2.345 ns on average and 2.902 ns at most, on the enable
 registers (run record 03).
 
 The port budgets are counted from the mean clock arrival at the registers
-on port paths, which sign-off requires to lie within 2% of the period or
-300 ps of that mean. An input or output delay of the specification is thus
+on port paths, which sign-off requires to lie within 3% of the period or
+500 ps of that mean in a block with macros. An input or output delay of the specification is thus
 taken from the clock as the port registers see it, and the insertion delay of
 the tree does not eat into the budget. The output registers therefore stay on
 an ordinary branch with the other port registers. An early branch for them

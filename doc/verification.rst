@@ -140,9 +140,86 @@ bench can catch it, or the reason it is not caught yet.
 A mutant of the quiet counter's fourth bit survived until the swap run gained
 its ``QUIET`` of 20, which now catches it.
 
-Not yet run
------------
+Gate-level simulation
+---------------------
 
-Gate-level simulation of the synthesized and final netlists and the power
-run on the final netlist belong to the whole sign-off run, which needs the
-routed database.
+Sign-off runs the bench on the synthesized and the final netlist with a
+zero-delay model of the cells. On the synthesized netlist of RTL commit
+1b6ef72, ``test=workload`` with seed 3 and ``test=mixed`` with seeds 1 to 3
+fail at a single record each, a reflectivity one or a few codes off, and
+every other run passes (run record 06). Each failing record belongs to a
+point whose lane took the board temperature in the same cycle in which
+``temp_valid`` loaded a new one. The lanes are clocked behind their clock
+gates and the temperature registers by the free-running clock. In the
+command's model the gated registers take the value that the free-running
+registers write at the same edge, where the language's event order gives
+them the old one: the gated clock is a continuous assignment of the clock
+and the gate's latch, and it changes before any nonblocking assignment
+takes effect. The same flattened netlist passes all four runs when every
+flop has a clock-to-output delay of 1 ps. This is listed as an open item of
+the command, and the ``equiv`` check of each netlist against the RTL stands
+in for it.
+
+Own checks
+----------
+
+These scripts measure what the sign-off command does not. Each fails when it
+cannot run, and each has a fault case that must make it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - what it measures
+     - fault case
+   * - ``flow/check_floorplan.tcl``
+     - utilization, outline, keep-outs, pin sides, macro orientation, scan
+       chains, routing layers, strip density, macro stack fit
+     - a rotated macro, a wire on TopMetal2, an open chain
+   * - ``flow/check_reset_fanin.tcl``
+     - every register in the fan-in of a macro write pin or clock gate
+       enable is cleared by the core reset (design review R5 and S3)
+     - five netlist edits, among them a table-writer flop cleared by
+       ``rst_n`` and ``pt_ready`` driving a write enable, and a missing or
+       empty netlist
+   * - ``tests/reset_xsim``
+     - a four-state Icarus simulation of the synthesized netlist in which no
+       control output is unknown after both resets
+     - the clear of ``pt_ready``, ``reg_ack`` or a credit count flop tied
+       off, and a missing or empty netlist
+   * - ``tests/scan_shift``
+     - a shift through each of the nine chains
+     - a register or a gate left out of shift, and a shortened chain
+   * - ``tests/final_layout/insertion.tcl``
+     - the largest clock insertion delay at the slow corner, on the final
+       database and its extracted parasitics, at most 3.0 ns
+     - the clock root buffer swapped for the weakest buffer under a heavier
+       load
+   * - ``tests/final_layout/outline.tcl``
+     - a 1.4 to 1 outline within 0.005 and 53% starting utilization within
+       half a point, from the scan-swapped netlist and the final core
+     - a die 5% taller
+   * - ``tests/final_layout/tm2_spacing.py``
+     - TopMetal2 lines at least 5 um apart where one is wider than 5 um and
+       they run side by side for more than 50 um, as the kit's TM2.bR
+       states, on the GDS
+     - a written layout with two such lines 4 um apart, and one 5 um apart
+       that must pass
+   * - ``tests/idle_power``
+     - idle standard-cell power at most 15% of that of a sustained burst,
+       from two 1,000-cycle Icarus windows of the final netlist read into
+       the power report at the typical corner with extracted parasitics
+     - the burst measured as the idle window
+
+The burst window of ``tests/idle_power`` offers a beat of four points on
+distinct banks in every cycle and returns each credit in the next cycle.
+It starts 200 cycles into the burst and must take at least 900 beats. The
+idle window starts 200 cycles after the last beat, when the pipeline has
+drained and the branch gates have closed, and must see no record. The
+tables are filled with random words before reset, so that no unknown value
+reaches the lanes.
+
+The SDC sets no clock-path transition limit, so no own clock-slew check is
+needed. The command judges clock-pin slew at the typical corner against
+150 ps.

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 load_stage place
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 source_sdc $::env(SDC_FUNC)
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2 */sg13g2_dlygate* */sg13g2_antennanp}]
 set block [block]
@@ -358,10 +358,11 @@ dict for {branch entry} $branches {
 set trunk_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_*]]
 puts "trunk: $trunk_buffers buffers, [llength $taps] taps"
 
-# leaf trees below the taps, and the local regclk tree
+# Leaf trees below the taps, and the local regclk tree. Leaf buffers are of size 4 at least: with size 2
+# allowed, a few read registers saw 152 ps of clock slew at the typical corner, over the 150 ps limit.
 set tap_nets [lmap tap $taps {dict get $tap net}]
 clock_tree_synthesis -clk_nets [concat $tap_nets [list regclk]] -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable -sink_clustering_size 8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -balance_levels -apply_ndr none
 

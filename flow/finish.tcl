@@ -29,7 +29,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 load_stage route
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set ::clock_tree_built 1
 source_sdc $::env(SDC_FUNC)
 set block [block]

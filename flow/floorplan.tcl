@@ -31,6 +31,17 @@ foreach inst [$block getInsts] {
     set master [[ord::get_db] findMaster [dict get $scan_twin $name]]
   }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+
+  # a tie is copied for each of its loads further down
+  if {[string match sg13g2_tie* $name]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    set area [expr {$area * max($loads, 1)}]
+  }
   set cell_area [expr {$cell_area + $area}]
   set unit [unit_region [$inst getName]]
   regsub {_[0-9]+$} $unit {} unit
@@ -193,7 +204,7 @@ foreach inst $macros {
 }
 
 # no rows under the macros, and one row kept clear along their top and bottom edges for pin access
-cut_rows -halo_width_x 0 -halo_width_y 2
+cut_rows -halo_width_x $halo -halo_width_y 4
 
 # pins by interface side
 proc bus_order {names} {

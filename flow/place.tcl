@@ -2,7 +2,7 @@ source flow/common.tcl
 
 set start [clock seconds]
 load_stage global_place
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 source_sdc $::env(SDC_FUNC)
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2 */sg13g2_dlygate* */sg13g2_antennanp}]
 set block [block]
@@ -32,6 +32,80 @@ proc legalize {} {
 }
 
 lappend stages [functional_line "global placement"]
+
+# Core reset tree. The core reset clears some 5,500 registers across the die and is timed by their
+# recovery checks. Fanout repair builds it as long strings of small buffers, so it is built here
+# instead: the loads are split by position into groups of at most eight, each group gets a buffer
+# at its centre, and the buffers are grouped the same way up to the driver. Long wires on the upper
+# levels are left to repair_design.
+proc split_by_position {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+  set first [expr {[llength $sorted] * ($groups / 2) / $groups}]
+  return [concat [split_by_position [lrange $sorted 0 [expr {$first - 1}]] $limit] [split_by_position [lrange $sorted $first end] $limit]]
+}
+set reset_net ""
+set most 0
+foreach net [$block getNets] {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr count
+    }
+  }
+  if {$count > $most} {
+    set most $count
+    set reset_net $net
+  }
+}
+if {$most < 1000} {
+  error "no core reset net found: the largest reset fanout is $most"
+}
+set points {}
+set reset_driver ""
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set reset_driver $iterm
+    continue
+  }
+  lassign [$iterm getAvgXY] - x y
+  lappend points [list $iterm $x $y]
+}
+set reset_buffers 0
+set level 0
+while {[llength $points] > 8} {
+  incr level
+  set cell [expr {$level == 1 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+  set next {}
+  foreach group [split_by_position $points 8] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+    set name reset_tree_${level}_[incr reset_buffers]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm X] connect $net
+    [$inst findITerm A] connect $reset_net
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    join_nearest_fence $inst $x $y $areas
+    lappend next [list [$inst findITerm A] $x $y]
+  }
+  set points $next
+}
+puts "core reset tree: $most registers, $level levels, $reset_buffers buffers below [[$reset_driver getInst] getName]"
+legalize
+lappend stages [functional_line "core reset tree"]
 
 # Buffer long wires and high fanout, then legalize; new cells join the fence nearest to them. Legalizing
 # can stretch a buffer's wire to an SRAM pin past its slew limit, so repair and legalizing repeat.

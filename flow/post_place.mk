@@ -1,7 +1,7 @@
 # clock tree
 CTS_SEGMENT_LENGTH ?= 400
 CTS_TAP_SINKS ?= 64
-CTS_ENABLE_DELAY ?= 0.5
+CTS_ENABLE_DELAY ?= 0.35
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 100
 
@@ -32,20 +32,20 @@ route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb $(SDC_FUNC) FORCE
-	$(call stamp,$(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) flow/cts.tcl flow/common.tcl,$(CTS_SEGMENT_LENGTH) $(CTS_TAP_SINKS) $(CTS_ENABLE_DELAY) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) flow/cts.tcl flow/common.tcl flow/wire_rc.tcl,$(CTS_SEGMENT_LENGTH) $(CTS_TAP_SINKS) $(CTS_ENABLE_DELAY) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || { tail -30 $(BUILD_DIR)/cts.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/cts.txt
 
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/cts.odb $(SDC_FUNC) flow/route.tcl flow/common.tcl,$(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_REPAIR) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN))
+	$(call stamp,$(BUILD_DIR)/cts.odb $(SDC_FUNC) flow/route.tcl flow/common.tcl flow/wire_rc.tcl,$(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_REPAIR) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN))
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/route.txt
 
 # The stream reads the LEFs named in its own technology file, so that vias and pins survive from any folder.
 $(BUILD_DIR)/finish.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/finish.tcl flow/common.tcl $(GDS_FILES),$(METAL_FILL) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/finish.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(METAL_FILL) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || { tail -30 $(BUILD_DIR)/finish.log; exit 1; }
 	for corner in slow fast; do \

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 load_stage cts
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set ::clock_tree_built 1
 source_sdc $::env(SDC_FUNC)
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2 */sg13g2_dlygate* */sg13g2_antennanp}]

@@ -43,6 +43,22 @@ proc output_net {inst} {
   return $net
 }
 
+# A buffer between each scan port and its chain, beside the port; the detailed placer legalizes it.
+proc port_buffer {bterm name input output} {
+  set block [block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  join_nearest_fence $inst $x $y $::areas
+  return $inst
+}
+
 proc connect_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] ne "NULL"} {
@@ -177,11 +193,13 @@ foreach entry $chains {
   lassign $entry clock chain
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $port_net
   }
+  set net [odb::dbNet_create $block "scan_chain_head_$index"]
+  port_buffer $scan_in scan_in_buffer_$index $port_net $net
   set length 0.0
   set previous ""
   foreach inst $chain {
@@ -210,7 +228,9 @@ foreach entry $chains {
       odb::dbNet_destroy $old
     }
   }
-  $scan_out connect $net
+  set tail [odb::dbNet_create $block "scan_chain_tail_$index"]
+  $scan_out connect $tail
+  port_buffer $scan_out scan_out_buffer_$index $net $tail
   puts $report [format "chain %d  %-6s  %5d registers  %8.0f um  first %s  last %s" $index $clock [llength $chain] $length \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   incr index
