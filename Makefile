@@ -68,7 +68,7 @@ endef
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn global-place place layout-picture check-floorplan check-floorplan-faults
 .PHONY: early function ci clean FORCE check-reset-fanin check-reset-fanin-faults reset-xsim reset-xsim-faults
-.PHONY: scan-shift scan-shift-faults own-checks own-check-faults
+.PHONY: scan-shift scan-shift-faults own-checks own-check-faults netlist-compare netlist-compare-fault
 
 all: place
 
@@ -138,7 +138,7 @@ early: $(BUILD_DIR)/global_place.odb signoff/$(DESIGN).toml
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
-# own checks: reset fan-in of the macro pins, four-state reset, scan shift
+# own checks: reset fan-in of the macro pins, four-state reset, scan shift, netlist against RTL
 check-reset-fanin: $(BUILD_DIR)/synth.v $(BUILD_DIR)/$(CHECK_STAGE).odb
 	CHECK_DESIGN=$(BUILD_DIR)/synth.v openroad -no_splash -exit flow/check_reset_fanin.tcl
 	CHECK_DESIGN=$(BUILD_DIR)/$(CHECK_STAGE).odb openroad -no_splash -exit flow/check_reset_fanin.tcl
@@ -158,14 +158,20 @@ scan-shift: $(BUILD_DIR)/$(CHECK_STAGE).odb
 scan-shift-faults: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	SCAN_DB=$< SCAN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt openroad -no_splash -exit tests/cases/scan_shift_faults.tcl
 
-own-checks: check-reset-fanin reset-xsim scan-shift
-own-check-faults: check-reset-fanin-faults reset-xsim-faults scan-shift-faults
+netlist-compare: $(BUILD_DIR)/synth.v
+	COMPARE_NETLIST=$< COMPARE_DIR=$(BUILD_DIR)/netlist_compare tests/netlist_compare/run.sh
+
+netlist-compare-fault: $(BUILD_DIR)/synth.v
+	COMPARE_NETLIST=$< COMPARE_DIR=$(BUILD_DIR)/netlist_compare_fault tests/cases/netlist_compare_fault.sh
+
+own-checks: check-reset-fanin reset-xsim scan-shift netlist-compare
+own-check-faults: check-reset-fanin-faults reset-xsim-faults scan-shift-faults netlist-compare-fault
 
 # own checks of the final layout: insertion delay, outline, TopMetal2 spacing, idle power
 PYTHON_EXE ?= python3
 FINAL_DB ?= $(BUILD_DIR)/final.odb
 .PHONY: insertion-delay insertion-delay-fault outline outline-fault tm2-spacing tm2-spacing-fault
-.PHONY: idle-power idle-power-fault final-checks final-check-faults signoff
+.PHONY: idle-power idle-power-fault final-netlist-compare final-checks final-check-faults signoff
 
 insertion-delay:
 	FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(BUILD_DIR)/final_slow.spef openroad -no_splash -exit tests/final_layout/insertion.tcl
@@ -197,7 +203,10 @@ idle-power:
 idle-power-fault:
 	POWER_DB=$(FINAL_DB) POWER_SPEF=$(BUILD_DIR)/final.spef POWER_DIR=$(BUILD_DIR)/idle_power_fault tests/cases/idle_power_fault.sh
 
-final-checks: insertion-delay outline tm2-spacing idle-power
+final-netlist-compare:
+	COMPARE_NETLIST=$(FINAL_DB) COMPARE_DIR=$(BUILD_DIR)/final_netlist_compare tests/netlist_compare/run.sh
+
+final-checks: insertion-delay outline tm2-spacing idle-power final-netlist-compare
 final-check-faults: insertion-delay-fault outline-fault tm2-spacing-fault idle-power-fault
 
 # The whole sign-off: every level rebuilt as needed up to the GDS, the command in both modes, then the

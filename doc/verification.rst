@@ -157,8 +157,9 @@ them the old one: the gated clock is a continuous assignment of the clock
 and the gate's latch, and it changes before any nonblocking assignment
 takes effect. The same flattened netlist passes all four runs when every
 flop has a clock-to-output delay of 1 ps. This is listed as an open item of
-the command, and the ``equiv`` check of each netlist against the RTL stands
-in for it.
+the command. ``tests/netlist_compare`` stands in for it: the RTL and each
+netlist run side by side on the same traffic and temperature loads, and
+their port traces must be equal.
 
 Own checks
 ----------
@@ -191,6 +192,13 @@ cannot run, and each has a fault case that must make it fail.
    * - ``tests/scan_shift``
      - a shift through each of the nine chains
      - a register or a gate left out of shift, and a shortened chain
+   * - ``tests/netlist_compare``
+     - the RTL in Verilator and the synthesized or final netlist in Icarus,
+       with a 10 ps clock-to-output on the kit's flop models, on 3,000 cycles
+       of bursts, gaps, bank conflicts, late credits and temperature loads
+       from a generator that both simulators draw alike; every port at
+       every cycle must match
+     - a reflectivity bit stuck at 0
    * - ``tests/final_layout/insertion.tcl``
      - the largest clock insertion delay at the slow corner, on the final
        database and its extracted parasitics, at most 3.0 ns
