@@ -66,7 +66,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn global-place place layout-picture check-floorplan check-floorplan-faults
+.PHONY: all synth floorplan scan pdn global-place place layout-picture routed-picture check-floorplan check-floorplan-faults
 .PHONY: early function ci clean FORCE check-reset-fanin check-reset-fanin-faults reset-xsim reset-xsim-faults
 .PHONY: scan-shift scan-shift-faults own-checks own-check-faults netlist-compare netlist-compare-fault
 
@@ -124,6 +124,12 @@ layout-picture: $(BUILD_DIR)/place.odb
 	@mkdir -p $(dir $(PICTURE))
 	PICTURE=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LIMIT=$(PICTURE_LIMIT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 	@ls -l $(PICTURE)
+
+ROUTED_PICTURE ?= runs/$(DESIGN)_route.png
+routed-picture: $(BUILD_DIR)/final.gds
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LIMIT=$(PICTURE_LIMIT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture_routed.tcl > $(BUILD_DIR)/picture_routed.log 2>&1 || { tail -20 $(BUILD_DIR)/picture_routed.log; exit 1; }
+	@ls -l $(ROUTED_PICTURE)
 
 check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	CHECK_DB=$< openroad -no_splash -exit flow/check_floorplan.tcl

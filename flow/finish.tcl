@@ -28,7 +28,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
-load_stage route
+load_stage eco
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
 source_sdc $::env(SDC_FUNC)
@@ -90,16 +90,22 @@ dict for {clock pins} $latencies {
 set antenna_messages [capture $reports/final_antenna.txt {check_antennas -verbose}]
 set antenna_nets unknown
 regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets
-set markers unknown
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set file [open $reports/eco_drc.rpt]
   set markers [llength [lsort -unique [regexp -all -inline -line {bbox = .*$} [read $file]]]]
   close $file
 }
 set wire_length unknown
-set file [open $reports/route.txt]
-regexp -line {^signal wire length (.*)$} [read $file] -> wire_length
+set file [open $reports/eco_detailed.txt]
+set messages [read $file]
 close $file
+# the router prints its totals after each pass; the last are final
+set lengths [regexp -all -inline -line {^Total wire length = ([0-9.]+) um} $messages]
+set via_counts [regexp -all -inline -line {^Total number of vias = ([0-9]+)} $messages]
+if {[llength $lengths] && [llength $via_counts]} {
+  set wire_length "[lindex $lengths end] um, vias [lindex $via_counts end]"
+}
 
 set file [open $reports/final.txt w]
 puts $file "extracted parasitics ([file tail $rules], capacitance x1.12 slow, x0.88 fast), functional mode"

@@ -15,6 +15,10 @@ ROUTE_HOLD_MARGIN ?= 0.12
 ROUTE_ITERATIONS ?= 16
 ROUTE_REPAIR_ROUNDS ?= 3
 
+# ECO on the routed database
+ECO_HOLD_MARGIN ?= 0.02
+ECO_CLOCK_SLEW ?= 0.20
+
 # finishing
 METAL_FILL ?= 1
 GDS_FILES ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
@@ -24,11 +28,13 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 
 export CTS_SEGMENT_LENGTH CTS_TAP_SINKS CTS_ENABLE_DELAY CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_REPAIR ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_ITERATIONS ROUTE_REPAIR_ROUNDS METAL_FILL
+export ECO_HOLD_MARGIN ECO_CLOCK_SLEW
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb $(SDC_FUNC) FORCE
@@ -43,9 +49,17 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/route.txt
 
+# Slew, capacitance and hold repaired on extracted parasitics, and the touched nets routed again.
+$(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/eco.tcl flow/common.tcl flow/wire_rc.tcl,$(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
+	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco_extract.log 2>&1 || { tail -30 $(BUILD_DIR)/eco_extract.log; exit 1; }
+	$(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || { tail -30 $(BUILD_DIR)/eco.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/eco.txt
+
 # The stream reads the LEFs named in its own technology file, so that vias and pins survive from any folder.
-$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/finish.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(METAL_FILL) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/eco.odb $(SDC_FUNC) flow/finish.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(METAL_FILL) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || { tail -30 $(BUILD_DIR)/finish.log; exit 1; }
 	for corner in slow fast; do \
