@@ -48,11 +48,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW get the next larger driver. Sign-off
+# The global router follows every edit from here on. Clock pins whose slew at the slow corner is over
+# ECO_CLOCK_SLEW get the next larger driver. Sign-off
 # holds clock-pin slew at the typical corner to 150 ps, and the typical corner reads 0.71 times the
 # slow one here, so 0.20 ns at the slow corner keeps about 8 ps of margin. The read registers of a
 # channel are strung along the macro pins, so some leaf nets are long.
 remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -start_incremental
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set upsized {}
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
@@ -71,6 +74,20 @@ lappend stages "[llength $upsized] clock buffers upsized for slew: [join $upsize
 # Slew and capacitance, then hold at the fast corner with the scan pins free, as in the earlier
 # stages. Every cell that is not new or resized keeps its place.
 repair_design -slew_margin 0 -cap_margin 0
+# repair_design leaves a macro's own outputs alone, so one over its capacitance limit gets a buffer
+# beside its pin here
+tee -quiet -variable messages {report_check_types -max_capacitance -violators}
+set macro_buffers 0
+foreach {- name} [regexp -all -inline -line {^(\S+/A_DOUT\[\d+\])\s} $messages] {
+  set iterm [$block findITerm $name]
+  lassign [$iterm getAvgXY] - x y
+  set net [get_nets -of_objects [get_pins $name]]
+  incr macro_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [microns $x] [microns $y]] \
+    -buffer_name macro_output_buffer_$macro_buffers -net_name macro_output_net_$macro_buffers
+}
+lappend stages "$macro_buffers macro outputs buffered for capacitance"
+
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
 set_case_analysis 0 $test_pins
@@ -120,8 +137,6 @@ dict for {name entry} $before {
 lappend stages "$removed cells removed"
 
 # incremental routing of those nets, then the antenna check and fill as in the routing stage
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
