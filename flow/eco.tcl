@@ -71,11 +71,7 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_C
 }
 lappend stages "[llength $upsized] clock buffers upsized for slew: [join $upsized {, }]"
 
-# Slew and capacitance, then hold at the fast corner with the scan pins free, as in the earlier
-# stages. Every cell that is not new or resized keeps its place.
-repair_design -slew_margin 0 -cap_margin 0
-# repair_design leaves a macro's own outputs alone, so one over its capacitance limit gets a buffer
-# beside its pin here
+# a macro output over its capacitance limit gets a buffer beside its pin
 tee -quiet -variable messages {report_check_types -max_capacitance -violators}
 set macro_buffers 0
 foreach {- name} [regexp -all -inline -line {^(\S+/A_DOUT\[\d+\])\s} $messages] {
@@ -88,8 +84,36 @@ foreach {- name} [regexp -all -inline -line {^(\S+/A_DOUT\[\d+\])\s} $messages] 
 }
 lappend stages "$macro_buffers macro outputs buffered for capacitance"
 
+# The driver of each slew or capacitance miss gets the next larger buffer. repair_design is not used
+# here: it counts the antenna diodes as fanout, which sign-off does not, and would split nets that
+# have only eight real loads, the core reset tree among them.
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+proc upsize_drivers {larger} {
+  tee -quiet -variable messages {report_check_types -max_slew -max_capacitance -violators}
+  set resized {}
+  foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $messages] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[dict exists $larger $master] && [lsearch -exact $resized [get_full_name $cell]] < 0} {
+      replace_cell $cell [dict get $larger $master]
+      lappend resized [get_full_name $cell]
+    }
+  }
+  return $resized
+}
+lappend stages "drivers upsized for slew and capacitance: [join [upsize_drivers $larger] {, }]"
+
+# hold at the fast corner with the scan pins free, as in the earlier stages, then the slew and
+# capacitance of the new buffers
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+lappend stages "drivers upsized after hold repair: [join [upsize_drivers $larger] {, }]"
+
+# Every cell that is not new or resized keeps its place.
 set_case_analysis 0 $test_pins
 foreach inst [$block getInsts] {
   set name [$inst getName]
