@@ -125,6 +125,12 @@ layout-picture: $(BUILD_DIR)/place.odb
 	PICTURE=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LIMIT=$(PICTURE_LIMIT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 	@ls -l $(PICTURE)
 
+# feed points of the grid for the IR drop check, where the SoC's TopMetal2 straps cross the block's
+POWER_FEED_PITCH ?= 200
+.PHONY: power-sources
+power-sources: $(BUILD_DIR)/pdn.odb
+	POWER_FEED_PITCH=$(POWER_FEED_PITCH) POWER_SOURCES=signoff/$(DESIGN)_sources.toml $(OPENROAD) flow/power_sources.tcl
+
 ROUTED_PICTURE ?= runs/$(DESIGN)_route.png
 routed-picture: $(BUILD_DIR)/final.gds
 	@mkdir -p $(dir $(ROUTED_PICTURE))

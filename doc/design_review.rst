@@ -6,8 +6,9 @@ through it: area and pins against the floorplan, budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case are listed. Findings R1 to R8
 come from the first review of the plan, S1 to S5 from a second review of the
-corrected plan, and T1 to T3 from the bench and the first placement. The
-rcal specification and the rcal interface include every fix.
+corrected plan, T1 to T3 from the bench and the first placement, and T4 to T6
+from the first whole sign-off. The rcal specification and the rcal interface
+include every fix.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,31 @@ rcal specification and the rcal interface include every fix.
        select, and the gate enables and the shadow-read gating no longer
        depend on the grant.
      - The placement runs in the run records.
+   * - T4
+     - high
+     - Found by the first whole sign-off. Rows that ended at a macro's edge
+       carried Metal1 rails into the macro's own Metal1 (672 M1.b faults),
+       dropped via stacks on its outermost pins (shorts to ``VDD`` and
+       ``VSS``), and put the first n-well 1.79 um from the macro's well
+       (780 NW.b1 faults).
+     - Rows stop 40 um from each macro in x and 4 um in y.
+     - Runs 06 and 07: DRC 0, LVS clean, no router marker.
+   * - T5
+     - high
+     - Found by the first whole sign-off. The core reset reaches some 5,500
+       registers across the die. Built by fanout repair as a string of
+       eleven small buffers, it met recovery by 4 ps, and repair on routed
+       parasitics that counted antenna diodes as loads broke it by 0.5 ns.
+     - Placement builds the reset as a tree of groups of eight by position,
+       and the ECO stage repairs by upsizing only.
+     - Runs 07 and 08: recovery clear of the worst setup path.
+   * - T6
+     - medium
+     - Found by the first whole sign-off. Placement was repaired on wires
+       estimated at nominal capacitance, while sign-off extracts the slow
+       corner with 12% more, and routed setup missed by 0.574 ns.
+     - Every stage estimates wires at each corner's scale.
+     - Run 07: +0.278 ns extracted.
 
 These budgets were recomputed and held: latency (13 of 16 cycles), throughput
 with distinct and shared banks, the read path (about 0.4 ns of slack at the

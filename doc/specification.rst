@@ -596,7 +596,11 @@ The drop is set by the Metal1 rail between two TopMetal1 straps. A rail of
 0.44 um carries its row's current for at most half a strap pitch, 37.8 um,
 before it reaches a via stack. The static drop on each rail must be at most
 3%, 32 mV at 1.08 V, of which the block's own grid takes its share below the
-SoC's. The drop has not been measured on a routed database yet.
+SoC's. Sign-off judges it with the grid fed only where the SoC's TopMetal2
+straps cross the block's TopMetal1 straps, taken every 200 um from 100 um
+above the core's south edge, which gives 232 feed points on ``VDD`` and 240
+on ``VSS`` (``signoff/rcal_sources.toml``, written by ``make power-sources``
+from the grid).
 
 Clock tree
 ----------
@@ -714,4 +718,6 @@ Integration notes
   and below the gap between firings.
 - ``scan_en`` and ``test_mode`` are held low in functional operation.
 - TopMetal2 over the block belongs to the SoC, and its straps feed the
-  block's TopMetal1 supply straps where they cross.
+  block's TopMetal1 supply straps where they cross. The SoC's east-west
+  TopMetal2 straps for each rail must lie at most 200 um apart over the
+  block, the pitch at which the IR drop was judged.

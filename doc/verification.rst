@@ -228,6 +228,18 @@ drained and the branch gates have closed, and must see no record. The
 tables are filled with random words before reset, so that no unknown value
 reaches the lanes.
 
+On the final database of run 08 the own checks gave a largest insertion
+delay of 2.920 ns at the slow corner, an outline of 1.400 to 1 at 53.0%
+starting utilization, no TopMetal2 shape, 3.33 mW of idle standard-cell
+power against 116.45 mW in the burst window (2.9%), and a final netlist equal
+to the RTL over 3,000 cycles with 4,252 records and 205 temperature loads.
+Each fault case failed as it must.
+
+The idle limit is read against a continuous burst. Against the bench
+workload's average power, 7.50 mW of standard cells over a window that
+includes the idle gaps between its twelve firings, the idle window is 44%,
+and the limit is not met under that reading.
+
 The SDC sets no clock-path transition limit, so no own clock-slew check is
 needed. The command judges clock-pin slew at the typical corner against
 150 ps.

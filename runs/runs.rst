@@ -62,3 +62,30 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 13 router markers, 0 antenna nets
      - not measured
+   * - 06_first_signoff
+     - 1b6ef72
+     - whole sign-off on run 05's database
+     - -0.574 (extracted)
+     - -5.07
+     - -0.052 (extracted)
+     - 0
+     - 13 router markers; DRC M1.b 672, M2.b 2, NW.b1 780; 2 LVS shorts
+     - 822,674
+   * - 07_clean_route
+     - 1b6ef72
+     - detailed route, extracted, whole sign-off
+     - +0.278 (extracted)
+     - 0.00
+     - -0.004 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 838,173
+   * - 08_eco
+     - 1b6ef72
+     - ECO on the routed database, whole sign-off
+     - +0.278 (extracted)
+     - 0.00
+     - +0.030 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 838,333

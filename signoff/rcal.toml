@@ -1,4 +1,5 @@
-include = "signoff/rcal.limits.toml"
+# the supply feed points are generated from the power grid by make power-sources
+include = ["signoff/rcal.limits.toml", "signoff/rcal_sources.toml"]
 design = "design.json"
 patience = 4
 
