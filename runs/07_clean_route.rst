@@ -8,6 +8,15 @@ as a tree, a buffer at each scan port, the enable registers 0.35 ns late and
 leaf clock buffers of size 4 and up. ``signoff run`` then ran whole on its
 final database.
 
+.. image:: rcal_place.png
+   :width: 560
+
+The placement of this run by fence: the west strip (green), the spine
+(cyan), the east strip (yellow), the saturation channels (red) and the range
+channels (green) between the macros of each pair, and the clock root at the
+south end of the spine. The repair buffers in the gaps between pairs belong
+to no fence (magenta).
+
 Report lines
 ------------
 

@@ -6,6 +6,12 @@ on the routed database (``flow/eco.tcl``), which the finishing stage now
 reads. It took three attempts, each a whole ECO and sign-off of its own, on
 the routed database of run 07 (RTL of commit 1b6ef72).
 
+.. image:: rcal_route.png
+   :width: 560
+
+The final database of this run, signal wiring on Metal2 to Metal5 without
+the supply nets and fill.
+
 Report lines
 ------------
 
