@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# the planned size is 31,000 cells as placed; this bar is set at twice that
+# about 31,000 cells as placed were first estimated; this bar is set at twice that
 cells = 62000
 
 [limits]
@@ -86,3 +86,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 1.4:1 at 53% starting utilization, 2,233.44 by 1,595.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 3563000
