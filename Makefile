@@ -125,6 +125,12 @@ layout-picture: $(BUILD_DIR)/place.odb
 	PICTURE=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LIMIT=$(PICTURE_LIMIT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 	@ls -l $(PICTURE)
 
+# cells and area by unit, at synthesis and in the final database
+.PHONY: unit-cells
+unit-cells: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.gds
+	UNIT_STAGE=synth THREADS=1 openroad -no_splash -exit flow/unit_cells.tcl | sed -n '/^unit/,$$p'
+	UNIT_STAGE=final THREADS=1 openroad -no_splash -exit flow/unit_cells.tcl | sed -n '/^unit/,$$p'
+
 # feed points of the grid for the IR drop check, where the SoC's TopMetal2 straps cross the block's
 POWER_FEED_PITCH ?= 200
 .PHONY: power-sources

@@ -10,7 +10,7 @@ temperature, and sends one 48-bit record with an 8-bit reflectivity for each
 point to the point-cloud packetizer. It idles between bursts.
 
 The block is one flat level on IHP SG13G2 with 16 SRAM macros and about
-31,000 standard cells as placed, clocked at 140 MHz. Revision A is built from
+56,500 standard cells as placed, clocked at 140 MHz. Revision A is built from
 the RTL. Revision B is an ECO on revision A's routed database that moves the
 record interface to the north edge. The ports, word formats, arithmetic and
 registers are specified in the rcal interface, which this specification does
@@ -460,6 +460,136 @@ with address and control near the middle. Its supply pins run north and
 south on Metal4, and it blocks Metal1 to Metal4. At the slow corner its
 access time is 5.15 to 5.40 ns, so the read path binds, and its input hold
 reaches about 1.4 ns at large slews.
+
+Size
+----
+
+The first estimate of about 31,000 standard cells as placed assumed a mean
+cell of about 19 um2 for 0.6 mm2 of cells. The cell area came out as
+estimated, but the kit's library maps the lanes' adders and partial product
+reductions into small two-input cells, with a mean of 14.0 um2 at synthesis
+(616,130 um2 in 43,944 cells). The corrected planned size is about 44,000
+cells at synthesis and 56,500 as placed, at ``LANES`` = 4, which the
+throughput of four points per cycle needs.
+
+The four lanes, each with its output stage, hold 36,644 cells, 65% of the
+placed count and 67% of the placed cell area. Each lane has 1,107 flops and
+about 8,050 gates, of which 4,159 are two-input NAND and NOR cells, 1,310
+XOR and XNOR cells and 1,234 AOI and OAI cells: the partial product arrays
+and carry rows of the interpolations, the gain term and the two final
+products. The back end adds 12,573 cells, mostly repair buffers on the lanes'
+long reads across the macro field, the clock tree, hold buffers and one tie
+cell for each constant macro pin.
+
+The table is written by ``make unit-cells`` (``flow/unit_cells.tcl``) from
+the synthesized netlist and the final database of run 08 (RTL 1b6ef72). The
+synthesis column counts cells before scan swap. Units are the instance
+names' first level, and cells that the back end adds are counted by kind.
+
+.. list-table:: cells and area by unit, run 08
+   :header-rows: 1
+   :widths: 34 14 16 14 16
+
+   * - unit
+     - cells at synthesis
+     - area at synthesis (um2)
+     - cells as placed
+     - area as placed (um2)
+   * - lanes and output stages, ``g_lane``
+     - 36,644
+     - 499,758
+     - 36,644
+     - 564,549
+   * - ingress, ``u_ingress``
+     - 1,928
+     - 36,676
+     - 1,928
+     - 43,740
+   * - read crossbar, ``u_crossbar``
+     - 1,924
+     - 18,137
+     - 1,924
+     - 18,142
+   * - table banks (set muxes and read registers), ``g_bank``
+     - 1,424
+     - 31,672
+     - 1,424
+     - 37,870
+   * - table writer, ``u_writer``
+     - 966
+     - 12,859
+     - 966
+     - 14,497
+   * - bank arbiter, ``u_arbiter``
+     - 498
+     - 4,326
+     - 498
+     - 4,658
+   * - register port bridge, ``u_bridge``
+     - 383
+     - 8,644
+     - 383
+     - 10,480
+   * - credit counter, ``u_credit``
+     - 83
+     - 1,314
+     - 83
+     - 1,497
+   * - temperature registers, ``u_temperature``
+     - 64
+     - 2,148
+     - 64
+     - 2,613
+   * - resets, top-level enables and clock gates
+     - 28
+     - 583
+     - 28
+     - 690
+   * - ties
+     - 2
+     - 15
+     - 1,868
+     - 13,557
+   * - slew, load and timing repair buffers
+     - 0
+     - 0
+     - 5,355
+     - 55,845
+   * - clock tree
+     - 0
+     - 0
+     - 1,968
+     - 44,438
+   * - hold buffers
+     - 0
+     - 0
+     - 1,533
+     - 11,198
+   * - core reset tree
+     - 0
+     - 0
+     - 780
+     - 7,615
+   * - port buffers, scan port buffers among them
+     - 0
+     - 0
+     - 536
+     - 4,032
+   * - antenna diodes
+     - 0
+     - 0
+     - 535
+     - 2,912
+   * - total
+     - 43,944
+     - 616,130
+     - 56,517
+     - 838,333
+
+The placed area grows by 36% over synthesis: scan flops are larger than the
+plain ones (5,575 flops), and the repair and clock buffers add 0.12 mm2. The
+specification's bar of 62,000 placed cells leaves 5,483 cells above this
+count, more than the 1,500 that revision B may add.
 
 Floorplan
 ---------
