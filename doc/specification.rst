@@ -325,8 +325,51 @@ The credit input register and counter, the active-set flag, the table writer
 and the ``clk`` side of the bridge, the temperature registers, the enable
 flops, ``pt_ready`` and the reset logic are not gated. Credits, table
 accesses, swaps and temperature updates all arrive between bursts, when every
-branch may be stopped. Idle standard-cell power must be at most 15% of that
-in the sustained burst workload.
+branch may be stopped.
+
+Power
+-----
+
+Idle standard-cell power must be at most 15% of the standard-cell power in
+the sustained burst workload. Standard-cell power is the total power less
+that of the macros, at the typical corner, with the extracted parasitics of
+the final layout and the switching activity of a simulation of the final
+netlist. The sustained burst and the idle state are defined once, here, and
+both the sign-off power figures and ``tests/idle_power`` measure them.
+
+The sustained burst is the heaviest load that the ports allow for as long as
+a burst lasts. Beats are offered back to back, each with four points whose
+channels lie on four distinct banks, so a beat is taken in every cycle. The
+packetizer returns each credit within two cycles of its record, so the
+credit count never stops a grant (section Credit link). The points are drawn
+at random, lane ``l`` on a channel of bank ``l``, over width bins 1, 4, 8 and
+15 and range bins 6 to 9, one in ten of them saturated, and the active table
+set holds random words. No register access or temperature load arrives
+during the burst.
+
+The burst is 1,400 beats long. Its power is averaged over the 1,000 cycles
+that follow the 200th edge after its first beat is taken, so the window ends
+200 cycles before the last beat and holds none of the burst's start or end.
+The pipeline is full 13 cycles after the first beat and the credit loop turns
+in 16, and from then on every cycle does the same work on new points, so the
+figure has settled long before the window opens. The 4,000 points of the
+window leave little room for the draw to move the average. The rcal
+verification, section Own checks, gives the measured spread.
+
+The idle state is the block after the last beat of such a burst, once the
+last record has left and its credit has returned. Both clocks run, no beat is
+offered, no register access or temperature load arrives, and every branch
+gate is closed. On the final netlist the last branch clock edge is the 13th
+after the last beat, at which the output stage drops ``rec_valid``
+(``tests/idle_power`` on the database of run 08). Idle power is averaged over
+the 1,000 cycles that follow the 200th edge after the last beat is taken.
+
+``test=workload`` of the testbench ends with a sustained burst and prints the
+times of the two edges that bound its window as ``FIGURE burst_start_ns`` and
+``FIGURE burst_end_ns``. The sign-off power figures come from that window,
+and the static IR drop is computed at that power. ``tests/idle_power``
+drives the same burst and idle state into the final netlist and compares the
+two windows.
 
 Resets
 ------

@@ -30,8 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the power grid and stitched after global placement"
 
+# power and IR drop over the settled stretch of the sustained burst, as the specification defines it
 [power]
 workload = "test=workload"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
 
 # crossings between clk and regclk, all inside the register port bridge
 [[crossing]]

@@ -8,6 +8,9 @@ module rcal_tb;
   localparam real REG_RST_MIN_NS = 40.0;
   localparam int REG_TIMEOUT_CYCLES = 20000;
   localparam int NEVER = 1 << 30;
+  localparam int SUSTAINED_BEATS = 1400;
+  localparam int SUSTAINED_SETTLE = 200;
+  localparam int SUSTAINED_WINDOW = 1000;
 
   // the table words are read from the bench's copy at grant, when the lookup is made
   typedef struct {
@@ -1107,6 +1110,32 @@ module rcal_tb;
           join_none
         wait_source();
       end
+
+      // the sustained burst of the specification, whose settled stretch gives the power figures
+      begin
+        int burst;
+        int first_take;
+        burst = new_burst();
+        sustained.push_back(burst);
+        for (int beat = 0; beat < SUSTAINED_BEATS; beat++) begin
+          logic [48*LANES-1:0] data;
+          for (int lane = 0; lane < LANES; lane++)
+            data[48*lane +: 48] = random_point(4 * (beat % 16) + lane);
+          offer(beat == 0 ? 200 : 0, 4'hf, data, burst);
+        end
+        while (!burst_first_take.exists(burst))
+          @(negedge clk);
+        first_take = burst_first_take[burst];
+        while (edge_index < first_take + SUSTAINED_SETTLE - 1)
+          @(negedge clk);
+        @(posedge clk);
+        $display("FIGURE burst_start_ns %0.3f", $realtime);
+        repeat (SUSTAINED_WINDOW) @(posedge clk);
+        $display("FIGURE burst_end_ns %0.3f", $realtime);
+        burst_window_beats: assert (burst_takes[burst] >= SUSTAINED_SETTLE + SUSTAINED_WINDOW)
+          else fail($sformatf("sustained burst: %0d beats taken by the end of its power window", burst_takes[burst]));
+        wait_source();
+      end
       drain();
       settle_credits();
       $display("FIGURE workload_end_ns %0.0f", $realtime);
@@ -1125,7 +1154,7 @@ module rcal_tb;
       end
       $display("FIGURE points_per_cycle %0.2f", worst_rate);
       $display("FIGURE latency_cycles %0d", latency_max);
-      $display("workload: %0d points in %0d bursts, latency %0d to %0d edges, packetizer peak %0d",
+      $display("workload: %0d points in %0d firings and a sustained burst, latency %0d to %0d edges, packetizer peak %0d",
                points_taken, firings, latency_min, latency_max, occupancy_peak);
       if (latency_min != latency_max)
         fail("latency without conflicts varies");
