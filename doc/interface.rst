@@ -125,9 +125,9 @@ source holds the beat unchanged.
 
 ``pt_ready`` comes from a register and can depend on ``pt_valid`` one cycle
 earlier. It is low while the block is idle and rises in the cycle after
-``pt_valid`` rises. A source that keeps ``pt_valid`` high through a burst of
-beats whose points use distinct banks sees ``pt_ready`` high in every cycle
-after the first.
+``pt_valid`` rises, except around a set swap (section Set swap). A source
+that keeps ``pt_valid`` high through a burst of beats whose points use
+distinct banks sees ``pt_ready`` high in every cycle after the first.
 
 .. list-table:: point word
    :header-rows: 1
@@ -338,7 +338,10 @@ and holds them until ``reg_ack`` rises. The block raises ``reg_ack`` with
 ``reg_rdata`` valid (zero for a write). The requester then drops ``reg_req``,
 the block drops ``reg_ack``, and the requester waits for ``reg_ack`` to fall
 before the next request. Only one access is outstanding. An access takes
-about four ``regclk`` cycles when nothing makes it wait.
+about four ``regclk`` cycles when nothing makes it wait. A write takes effect
+at a ``clk`` edge after the first ``regclk`` edge at which ``reg_req`` is
+high and before the ``regclk`` edge at which ``reg_ack`` rises. Which
+``clk`` edge that is depends on the synchronizers between the clocks.
 
 Registers are 32 bits wide and addressed by word. Addresses that the table
 below does not name read as zero and ignore writes.
@@ -402,15 +405,43 @@ nothing is armed and any armed swap is withdrawn, so repeating a write
 changes nothing.
 
 An armed swap takes hold at the end of the ``QUIET``-th cycle in a row in
-which ``pt_valid`` is low, or of the first such cycle if ``QUIET`` is 0, and
-``pt_ready`` is low from that edge until the swap is applied. A cycle in
-which ``pt_valid`` is high starts the count again. The swap is applied at the
-first edge at which ``pt_ready`` has been low for a cycle, the ingress
-register and skid entry are empty and no lookup is in the SRAM stage, and
-``STATUS.ACTIVE`` changes with it. Every point of a beat taken before the
-swap took hold is calibrated with the old set, and every later point with the
-new set, whatever the credits or bank conflicts do meanwhile. ``QUIET`` should exceed the longest gap inside a
-burst, so that one burst is never split between the sets.
+which ``pt_valid`` is low, or of the first such cycle if ``QUIET`` is 0. A
+cycle in which ``pt_valid`` is high starts the count again. ``QUIET`` should
+exceed the longest gap inside a burst, so that one burst is never split
+between the sets.
+
+Let edge ``h`` be the edge at which the swap takes hold, and cycle ``n`` the
+cycle that ends at edge ``n``. The swap is applied at edge ``a``, the first
+edge from ``h + 2`` on that ends a cycle in which the ingress register and
+skid entry are empty and no lookup is in the SRAM stage, and
+``STATUS.ACTIVE`` changes there. In the table, ``pt_ready`` at an edge is the
+value that the edge samples.
+
+.. list-table:: ``pt_ready`` around a swap
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edges
+     - ``pt_ready``
+   * - ``h + 1`` to ``a + 1``
+     - low, whatever ``pt_valid`` does, so no beat is taken there
+   * - ``a + 2``
+     - high if ``pt_valid`` was high at edge ``a + 1``, low otherwise
+   * - ``a + 3`` on
+     - as without a swap
+
+When nothing of a burst is left, ``a`` is ``h + 2`` and ``pt_ready`` is low
+at edges ``h + 1``, ``h + 2`` and ``h + 3``. A beat offered from cycle
+``h + 1`` or ``h + 2`` is then taken at edge ``h + 4``. A beat first offered
+in cycle ``n``, from ``h + 3`` on, is taken at edge ``n + 1``, as after any
+idle cycle. Every point of a beat taken at edge ``h`` or before is
+calibrated with the old set, and every point of a later beat with the new
+set, whatever the credits or bank conflicts do meanwhile.
+
+A ``CONTROL`` write that names the active set again after the swap has taken
+hold withdraws it without a change of set. If the write takes effect at edge
+``w``, ``pt_ready`` is low up to edge ``w + 2``, as if the swap had been
+applied at edge ``w + 1``.
 
 Collisions
 ----------
@@ -437,7 +468,8 @@ Collisions
    * - ``CONTROL`` write and an armed swap
      - the latest write decides the target, as above
    * - swap and beats
-     - beats taken before ``pt_ready`` fell use the old set
+     - beats taken up to the edge at which the swap takes hold use the old
+       set, later beats the new set
    * - ``temp_valid`` or ``TEMP_REF`` and points
      - a point uses the values held three cycles after its grant
 

@@ -169,6 +169,23 @@ module rcal_tb;
   bit stream_temperature = 1'b0;
   int trace_from = -1;
   int trace_to = -1;
+
+  // the ports at every edge from a CONTROL write to its swap, and the set that each beat's records used
+  bit swap_timing = 1'b0;
+  bit swap_logging = 1'b0;
+  bit edge_valid[int];
+  bit edge_ready[int];
+  bit edge_front_empty[int];
+  bit edge_front_idle[int];
+  int edge_low_run[int];
+  real edge_time[int];
+  int beat_set[int];
+  int swap_first_beat = 0;
+  int swap_old_set = 0;
+  real control_request_ns = 0.0;
+  real control_ack_ns = 0.0;
+  int swaps_timed = 0;
+  int swaps_with_beat = 0;
   logic [31:0] data_word;
 
   function automatic void fail(input string message);
@@ -257,6 +274,7 @@ module rcal_tb;
 
     beat = entry.grant.beat;
     set = int'(record[0]);
+    beat_set[beat] = set;
     required = beat_required.exists(beat) ? beat_required[beat] : -1;
     burst = beat_burst.exists(beat) ? beat_burst[beat] : -1;
 
@@ -385,6 +403,17 @@ module rcal_tb;
         wakes_checked++;
       end
       beat_count++;
+    end
+
+    // The front is empty in the next cycle when no beat is left after this edge's grants and take, and no
+    // lookup is in the SRAM stage when this edge also granted nothing.
+    if (swap_logging) begin
+      edge_valid[edge_index] = pt_valid;
+      edge_ready[edge_index] = ready_now;
+      edge_low_run[edge_index] = valid_low_edges;
+      edge_time[edge_index] = $realtime;
+      edge_front_empty[edge_index + 1] = model.idle();
+      edge_front_idle[edge_index + 1] = model.idle() && grants.size() == 0;
     end
 
     // records
@@ -891,15 +920,111 @@ module rcal_tb;
     endtask
 
     static task request_control(input int set);
+      transfer_t result;
       mark_beats_old();
+      if (swap_timing) begin
+        clear_swap_log();
+        swap_logging = 1'b1;
+        swap_first_beat = beat_count;
+        swap_old_set = active_set;
+      end
       target_set = set;
-      reg_write_word(CONTROL_ADDRESS, {31'($urandom), 1'(set)});
+      reg_transfer(1'b1, CONTROL_ADDRESS, {31'($urandom), 1'(set)}, result);
+      if (!result.acked)
+        fail("CONTROL write was not acknowledged");
+      control_request_ns = result.request_time;
+      control_ack_ns = result.ack_time;
     endtask
+
+    static function void clear_swap_log();
+      edge_valid.delete();
+      edge_ready.delete();
+      edge_front_empty.delete();
+      edge_front_idle.delete();
+      edge_low_run.delete();
+      edge_time.delete();
+      swap_logging = 1'b0;
+    endfunction
+
+    // The CONTROL write takes effect at a clk edge w after reg_req is first sampled high and before reg_ack
+    // rises, and the crossing decides which. Each w fixes the hold edge h and the apply edge a of the rcal
+    // interface, section Set swap. One w must explain every edge seen: pt_ready low from h + 1 to a + 1, else
+    // high exactly after an edge with pt_valid high wherever the front was empty, and the set of every beat.
+    static function void check_swap_timing();
+      int first;
+      int last;
+      int candidates;
+      bit matched;
+      int hold_edge;
+      int apply_edge;
+      string seen;
+      first = NEVER;
+      last = -1;
+      foreach (edge_time[e]) begin
+        if (e < first)
+          first = e;
+        if (e > last)
+          last = e;
+      end
+      candidates = 0;
+      matched = 1'b0;
+      for (int w = first; w <= last && !matched; w++) begin
+        int h;
+        int a;
+        bit explained;
+        if (edge_time[w] <= control_request_ns || edge_time[w] >= control_ack_ns)
+          continue;
+        h = w + 1;
+        while (h <= last && (edge_valid[h] || edge_low_run[h] < int'(quiet_value)))
+          h++;
+        a = h + 2;
+        while (a <= last && !edge_front_idle[a])
+          a++;
+        if (a + 2 > last)
+          continue;
+        candidates++;
+        explained = 1'b1;
+        for (int n = first; n < last; n++) begin
+          if (n + 1 > h && n + 1 <= a + 1) begin
+            if (edge_ready[n + 1])
+              explained = 1'b0;
+          end else if (edge_front_empty.exists(n) && edge_front_empty[n] && edge_ready[n + 1] != edge_valid[n]) begin
+            explained = 1'b0;
+          end
+        end
+        for (int beat = swap_first_beat; beat < beat_count; beat++)
+          if (beat_set.exists(beat) && (beat_taken_edge[beat] <= h) != (beat_set[beat] == swap_old_set))
+            explained = 1'b0;
+        if (explained) begin
+          matched = 1'b1;
+          hold_edge = h;
+          apply_edge = a;
+        end
+      end
+      seen = "";
+      if (!matched)
+        for (int n = first; n <= last && n < first + 80; n++)
+          seen = {seen, $sformatf(" %0d%0d", edge_valid[n], edge_ready[n])};
+      swap_ready_timing: assert (matched)
+        else fail($sformatf("swap to set %0d: no edge of the CONTROL write (%0d tried) explains pt_valid and pt_ready from edge %0d:%s",
+                            1 - swap_old_set, candidates, first, seen));
+      if (matched) begin
+        swaps_timed++;
+        for (int n = hold_edge + 1; n <= apply_edge + 1; n++)
+          if (edge_valid[n]) begin
+            swaps_with_beat++;
+            break;
+          end
+      end
+      clear_swap_log();
+    endfunction
 
     static task complete_swap();
       logic [31:0] status;
       bit applied;
       drain();
+      if (swap_logging)
+        check_swap_timing();
       applied = 1'b0;
       for (int poll = 0; poll < 60 && !applied; poll++) begin
         reg_read_word(STATUS_ADDRESS, status);
@@ -1536,6 +1661,7 @@ module rcal_tb;
       width_list = '{6};
       range_list = '{9};
       start_up();
+      swap_timing = 1'b1;
       set_universe(8, width_list, range_list);
       load_both_sets();
       credit_delay_min = 1;
@@ -2266,6 +2392,7 @@ module rcal_tb;
       width_list = '{5};
       range_list = '{11};
       start_up();
+      swap_timing = 1'b1;
       set_universe(8, width_list, range_list);
       load_both_sets();
       credit_delay_min = 1;
@@ -2358,6 +2485,7 @@ module rcal_tb;
       width_list = '{2, 11, 15};
       range_list = '{4, 10, 14};
       start_up();
+      swap_timing = 1'b1;
       set_universe(16, width_list, range_list);
       load_both_sets();
       for (int episode = 0; episode < 24; episode++) begin
@@ -2444,6 +2572,9 @@ module rcal_tb;
       fail("records never delivered");
     $display("test %s: %0d beats, %0d points, %0d records, %0d clk edges, %0d wakes from idle checked", test_name,
              beat_count, points_taken, records_received, edge_index, wakes_checked);
+    if (swaps_timed > 0)
+      $display("swap timing: %0d swaps explained edge by edge, %0d with a beat offered while pt_ready was held low", swaps_timed,
+               swaps_with_beat);
     if (sweep_aborted + sweep_performed + sweep_dropped > 0)
       $display("reset sweep: %0d transfers aborted, %0d acknowledged normally, %0d withdrawn", sweep_aborted, sweep_performed, sweep_dropped);
     $display("FIGURE cycles %0d", edge_index);
