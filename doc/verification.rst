@@ -143,23 +143,87 @@ its ``QUIET`` of 20, which now catches it.
 Gate-level simulation
 ---------------------
 
-Sign-off runs the bench on the synthesized and the final netlist with a
-zero-delay model of the cells. On the synthesized netlist of RTL commit
-1b6ef72, ``test=workload`` with seed 3 and ``test=mixed`` with seeds 1 to 3
-fail at a single record each, a reflectivity one or a few codes off, and
-every other run passes (run record 06). Each failing record belongs to a
-point whose lane took the board temperature in the same cycle in which
-``temp_valid`` loaded a new one. The lanes are clocked behind their clock
-gates and the temperature registers by the free-running clock. In the
-command's model the gated registers take the value that the free-running
-registers write at the same edge, where the language's event order gives
-them the old one: the gated clock is a continuous assignment of the clock
-and the gate's latch, and it changes before any nonblocking assignment
-takes effect. The same flattened netlist passes all four runs when every
-flop has a clock-to-output delay of 1 ps. This is listed as an open item of
-the command. ``tests/netlist_compare`` stands in for it: the RTL and each
-netlist run side by side on the same traffic and temperature loads, and
-their port traces must be equal.
+Sign-off runs the bench in Verilator on the synthesized and the final
+netlist, with every cell written from Liberty as a continuous assignment or
+a process and no delays. On the netlists of RTL commit 1b6ef72,
+``test=workload`` with seed 3 and ``test=mixed`` with seeds 1 to 3 and from
+all ones fail at one record each, and the other 39 of the 44 runs pass. The
+item is listed as an open item of the command, because both netlists are
+correct and the simulation model loads the temperature registers one edge
+late.
+
+The failing runs were replayed from the ``.cmd`` files beside the logs of
+``signoff run signoff/rcal.toml --only gatesim``, with the bench of commit
+36567ac and a bench-side module that prints netlist signals 1 ps before and
+after every edge of ``clk``. In ``test=mixed`` with seed 1, ``temp_valid``
+rises at a falling edge with 0x58 in the low byte of ``temp_data`` and is
+high at rising edge 8928. In the RTL, ``u_temperature.temperature`` takes
+0x58 at edge 8928, and lane 2 loads +88 into
+``stage5_temperature_difference`` at edge 8929. In both netlists the
+temperature registers keep 0x8d at edge 8928 and take 0x58 at edge 8929.
+Lane 2 then loads -115 at edge 8929, and the record checked at edge 8938
+has a reflectivity of 225 where the model expects 217. The lane takes the
+value that the temperature registers held before the edge, as a flop must.
+The failure of ``test=workload`` with seed 3 is the same, with the load at
+edge 25145 and the record at edge 25155.
+
+The cause is the enable multiplexer in front of each temperature register,
+an ``sg13g2_mux2_1`` selected by ``temp_valid`` (``u_temperature._29_``
+drives bit 0). One picosecond before edge 8928 its output still holds 0x8d,
+while ``temp_valid`` is high and ``temp_data`` is 0x58. In the model that
+Verilator generates, these assignments are updated only after a rising edge
+of ``clk``, a reset edge or power-on, the triggers of the writers of their
+inputs that it knows. The bench writes ``temp_valid`` and ``temp_data`` from
+static tasks of its ``bench`` class, which the scheduler does not count as
+writers, so a change at a falling edge reaches the multiplexer only in the
+update after the next rising edge. The RTL is not affected, because the
+enable is read inside the register's own process. Inputs that processes of
+the bench module write, such as ``pt_data``, also trigger on the falling
+edge of ``clk`` and are not affected.
+
+The clocks play no part. In the synthesized netlist the temperature
+registers are clocked by ``clk`` and the registers of lane 2 by
+``g_lane_2_.u_gate_lane.u_cell`` (``sg13g2_slgcp_1``), whose enable
+``g_lane_2_.lane_enable_q`` is high from edge 8924 to 8937. The command's
+flattening turns the buffers of the final clock tree into plain
+connections, so the final netlist has the same clock structure in the
+model. Verilator computes the gated clocks in its active region, and every
+register clocked at one edge takes its new value in the same update. A
+clock gate of their own for the temperature registers changes when they
+sample, not the stale value at their data inputs, and so leaves the
+failures unchanged. With 1 ps clock-to-output on every flop, the
+multiplexers are also updated on the trigger of the delay queue, which
+fires at every falling edge of ``clk`` where the bench's clock generator
+resumes, and the runs pass for that reason.
+
+The design is not at fault. The bench sets ``temp_valid`` and
+``temp_data`` 3.57 ns before the rising edge, against the 2.5 ns input
+delay that sign-off times, and the register enable comes straight from a
+port. The table gives the replays of all 44 runs on the synthesized
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - model
+     - failing runs
+   * - as the command builds it
+     - 5
+   * - temperature registers behind a clock gate of their own, enable tied
+       high
+     - 5, the same records
+   * - enable multiplexer written into the temperature register's process
+     - 0
+   * - 1 ps clock-to-output on every flop
+     - 0
+   * - ``temp_valid`` and ``temp_data`` driven from a process of the bench
+       module
+     - 0, and 0 on the final netlist
+
+``tests/netlist_compare`` stands in for the item: the RTL and each netlist
+run side by side on the same traffic and temperature loads, and their port
+traces must be equal.
 
 Own checks
 ----------
