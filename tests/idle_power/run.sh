@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-# Idle standard-cell power against that of a sustained burst, from two simulated windows of the
-# final netlist. The specification allows the idle window at most 15% of the burst's.
+# Idle standard-cell power against that of the sustained burst, both as the specification's section
+# Power defines them, from two simulated windows of the final netlist. The limit is 15%.
 root=$(cd "$(dirname "$0")/../.." && pwd)
 database=${POWER_DB:-$root/build/rcal/final.odb}
 parasitics=${POWER_SPEF:-$root/build/rcal/final.spef}
 out=${POWER_DIR:-$root/build/own-checks/idle_power}
 limit=${POWER_LIMIT:-0.15}
-# the window simulated for the idle figure; a fault case measures the burst there instead
+# the window simulated for the idle figure; fault cases measure the burst there instead, or open the
+# idle window a few cycles after the last beat
 idle_window=${POWER_IDLE_WINDOW:-idle}
+idle_after=${POWER_IDLE_AFTER:-200}
 
 fail() {
   echo "POWER FAIL: $*"
@@ -47,7 +49,7 @@ declare -A power
 for window in burst idle; do
   simulated=$window
   [ "$window" = idle ] && simulated=$idle_window
-  vvp -n "$out/power.vvp" +window=$simulated +vcd="$out/$window.vcd" > "$out/$window.log" 2>&1
+  vvp -n "$out/power.vvp" +window=$simulated +idle_after=$idle_after +vcd="$out/$window.vcd" > "$out/$window.log" 2>&1
   grep -E '^POWER' "$out/$window.log"
   grep -q "^POWER WINDOW $simulated" "$out/$window.log" || { tail -5 "$out/$window.log"; fail "the $window window did not complete"; }
   FINAL_DB=$database FINAL_SPEF=$parasitics POWER_VCD=$out/$window.vcd \
