@@ -22,9 +22,10 @@ The bench has eleven runs, which together take about 3 s.
    * - run
      - cases
    * - ``test=workload``
-     - twelve firings of 32 or 64 beats on distinct banks with idle gaps;
-       prints the throughput and latency figures and gives the activity for
-       power
+     - twelve firings of 32 or 64 beats on distinct banks with idle gaps,
+       then the sustained burst of the rcal specification, section Power;
+       prints the throughput and latency figures and the two edges that
+       bound the burst's power window
    * - ``test=conflicts``
      - all 256 bank patterns of a beat, two to four lanes on one bank,
        back-to-back beats, empty beats, short credits
@@ -39,7 +40,8 @@ The bench has eleven runs, which together take about 3 s.
    * - ``test=swap``
      - a ``CONTROL`` write at every clock offset of a burst, with ``QUIET``
        of 8, 3 and 20 and gaps just below it, gaps at and above ``QUIET``, and
-       a swap armed while credits are exhausted and beats are held
+       a swap armed while credits are exhausted and beats are held; ``pt_ready``
+       and the set of every beat around each swap, edge by edge
    * - ``test=extremes``
      - extreme ranges, widths, peaks, flags, temperatures, gains and slopes,
        and a sweep of one channel over the edge and the middle of every range
@@ -71,11 +73,26 @@ exceeds ``CREDITS`` (``r4_credit_bound``), that the table writer drives one
 bank at a time and never swaps during an access, and that the register port
 has one access outstanding.
 
+``swap_ready_timing`` holds every swap of ``test=swap``, ``test=idle`` and
+``test=mixed`` to the rcal interface, section Set swap. The bench logs
+``pt_valid``, ``pt_ready`` and the model's front from the ``CONTROL`` write to
+the end of the swap. The write takes effect at some ``clk`` edge between the
+request and its acknowledge, so the bench tries each such edge, derives the
+hold edge ``h`` from ``QUIET`` and ``pt_valid``, and the apply edge ``a``
+from the model's front. One of them must explain every logged edge:
+``pt_ready`` low from ``h + 1`` to ``a + 1``, elsewhere high exactly after an
+edge with ``pt_valid`` high wherever the front was empty, and every beat
+taken up to ``h`` calibrated with the old set and every later beat with the
+new one. In ``test=swap`` 132 swaps are explained this way, and in 7 of them
+a beat is offered while the swap holds ``pt_ready`` low, in the cycle after
+the hold edge or the one after that. A withdrawal after the swap has taken
+hold is specified but not exercised by the bench.
+
 Results
 -------
 
-These figures come from ``signoff run signoff/rcal.toml --only
-lock,design,bench,coverage,mutants`` on commit 406d2c7.
+These figures come from ``signoff run signoff/rcal.toml`` with ``--only
+bench,goals``, ``--only coverage`` and ``--only mutants`` on commit 36567ac.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +120,7 @@ lock,design,bench,coverage,mutants`` on commit 406d2c7.
      - 28 of 30
      - 26 of 30
    * - mutants caught, control logic
-     - 18 of 20
+     - 19 of 20
      - 14 of 20
 
 The two branches not reached are the ``test_mode`` arms of the reset
@@ -131,14 +148,13 @@ bench can catch it, or the reason it is not caught yet.
    * - ``SCE`` of the ingress clock gate inverted
      - In functional mode this only keeps the ingress branch clocked, which
        changes power and no output.
-   * - ``!swap_apply`` stuck at 1 in the swap hold
-     - The hold then stays high for one cycle after the swap, and
-       ``pt_ready`` stays low for one more cycle. The interface does not fix
-       how long ``pt_ready`` stays low around a swap, so the bench does not
-       check it. This is a weakness of the bench.
 
 A mutant of the quiet counter's fourth bit survived until the swap run gained
-its ``QUIET`` of 20, which now catches it.
+its ``QUIET`` of 20, which now catches it. The mutant with ``!swap_apply``
+stuck at 1 in the swap hold keeps ``pt_ready`` low for one cycle more after
+each swap. It survived while the interface left that length open, and
+``test=swap`` has caught it since the interface gave the edges and
+``swap_ready_timing`` checks them.
 
 Gate-level simulation
 ---------------------
@@ -279,30 +295,41 @@ cannot run, and each has a fault case that must make it fail.
      - a written layout with two such lines 4 um apart, and one 5 um apart
        that must pass
    * - ``tests/idle_power``
-     - idle standard-cell power at most 15% of that of a sustained burst,
-       from two 1,000-cycle Icarus windows of the final netlist read into
-       the power report at the typical corner with extracted parasitics
-     - the burst measured as the idle window
+     - idle standard-cell power at most 15% of that in the sustained burst,
+       both as the rcal specification, section Power, defines them, from two
+       1,000-cycle Icarus windows of the final netlist read into the power
+       report at the typical corner with extracted parasitics
+     - the burst measured as the idle window, and the idle window opened 5
+       cycles after the last beat
 
-The burst window of ``tests/idle_power`` offers a beat of four points on
-distinct banks in every cycle and returns each credit in the next cycle.
-It starts 200 cycles into the burst and must take at least 900 beats. The
-idle window starts 200 cycles after the last beat, when the pipeline has
-drained and the branch gates have closed, and must see no record. The
-tables are filled with random words before reset, so that no unknown value
-reaches the lanes.
+``tests/idle_power`` drives the sustained burst of the specification and
+returns each credit in the cycle after its record. Its points and table
+words are drawn as ``test=workload`` draws them, the tables being filled
+before reset so that no unknown value reaches the lanes. The burst window
+must take a beat and receive four records in every cycle. The idle window
+must see no record and no edge on any of the seven branch clocks, and every
+record of the burst must have left by its end. The plusargs ``+settle`` and
+``+length`` move the burst window inside the burst: on the final database of
+run 08 the cycles 200 to 700 of the burst give 111.54 mW of standard-cell
+power, the cycles 700 to 1,200 give 111.68 mW, and the whole window
+111.52 mW, so the figure has settled.
 
 On the final database of run 08 the own checks gave a largest insertion
 delay of 2.920 ns at the slow corner, an outline of 1.400 to 1 at 53.0%
-starting utilization, no TopMetal2 shape, 3.33 mW of idle standard-cell
-power against 116.45 mW in the burst window (2.9%), and a final netlist equal
-to the RTL over 3,000 cycles with 4,252 records and 205 temperature loads.
-Each fault case failed as it must.
+starting utilization, no TopMetal2 shape, and a final netlist equal to the
+RTL over 3,000 cycles with 4,252 records and 205 temperature loads. Each
+fault case failed as it must.
 
-The idle limit is read against a continuous burst. Against the bench
-workload's average power, 7.50 mW of standard cells over a window that
-includes the idle gaps between its twelve firings, the idle window is 44%,
-and the limit is not met under that reading.
+``tests/idle_power`` of commit a6d8916 on the same database gives 3.33 mW of
+idle standard-cell power against 111.52 mW in the sustained burst, 3.0%, and
+both its fault cases fail. Sign-off's power figure comes from the same burst
+in ``test=workload``: ``signoff run signoff/rcal.toml --only power,ir`` on
+the same database gives 156.52 mW in its window, of which 44.27 mW is in the
+macros, which leaves 112.25 mW of standard cells, 0.7% above the burst of
+``tests/idle_power``. Before the window was set, the power check took the
+whole run, mostly the table load and the gaps between firings, and gave
+8.85 mW, 7.50 mW of it in standard cells, against which the idle state
+would have been 44%.
 
 The SDC sets no clock-path transition limit, so no own clock-slew check is
 needed. The command judges clock-pin slew at the typical corner against
