@@ -89,3 +89,12 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, DRC 0, LVS clean
      - 838,333
+   * - 09_burst_power
+     - 1b6ef72
+     - power and IR drop at the sustained burst, on run 08's database
+     - +0.278 (extracted)
+     - 0.00
+     - +0.030 (extracted)
+     - 0
+     - not rerun
+     - 838,333
