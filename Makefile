@@ -268,3 +268,5 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+include flow/views.mk
