@@ -62,24 +62,51 @@ module rcal_tb;
   logic [8:0] scan_out;
   logic test_mode = 1'b0;
 
+  // Inputs that the class tasks write reach the dut through this process, not through an assign or a combinational
+  // always, because the simulator schedules combinational logic only on writes that it sees from module processes.
+  logic dut_rst_n = 1'b0;
+  logic [LANES-1:0] dut_pt_mask = '0;
+  logic [48*LANES-1:0] dut_pt_data = '0;
+  logic dut_temp_valid = 1'b0;
+  logic [31:0] dut_temp_data = '0;
+  logic dut_reg_rst_n = 1'b0;
+  logic dut_reg_req = 1'b0;
+  logic dut_reg_write = 1'b0;
+  logic [15:0] dut_reg_addr = '0;
+  logic [31:0] dut_reg_wdata = '0;
+
+  always begin
+    dut_rst_n = rst_n;
+    dut_pt_mask = pt_mask;
+    dut_pt_data = pt_data;
+    dut_temp_valid = temp_valid;
+    dut_temp_data = temp_data;
+    dut_reg_rst_n = reg_rst_n;
+    dut_reg_req = reg_req;
+    dut_reg_write = reg_write;
+    dut_reg_addr = reg_addr;
+    dut_reg_wdata = reg_wdata;
+    @(rst_n or pt_mask or pt_data or temp_valid or temp_data or reg_rst_n or reg_req or reg_write or reg_addr or reg_wdata);
+  end
+
   rcal dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dut_rst_n),
     .pt_valid(pt_valid),
     .pt_ready(pt_ready),
-    .pt_mask(pt_mask),
-    .pt_data(pt_data),
+    .pt_mask(dut_pt_mask),
+    .pt_data(dut_pt_data),
     .rec_valid(rec_valid),
     .rec_data(rec_data),
     .rec_credit(rec_credit),
-    .temp_valid(temp_valid),
-    .temp_data(temp_data),
+    .temp_valid(dut_temp_valid),
+    .temp_data(dut_temp_data),
     .regclk(regclk),
-    .reg_rst_n(reg_rst_n),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_rst_n(dut_reg_rst_n),
+    .reg_req(dut_reg_req),
+    .reg_write(dut_reg_write),
+    .reg_addr(dut_reg_addr),
+    .reg_wdata(dut_reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_en(scan_en),
