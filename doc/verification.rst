@@ -91,8 +91,8 @@ hold is specified but not exercised by the bench.
 Results
 -------
 
-These figures come from ``signoff run signoff/rcal.toml`` with ``--only
-bench,goals``, ``--only coverage`` and ``--only mutants`` on commit 36567ac.
+These figures come from ``signoff run signoff/rcal.toml --only
+bench,coverage,mutants -j 4`` on commit b8e27e5.
 
 .. list-table::
    :header-rows: 1
@@ -161,85 +161,56 @@ Gate-level simulation
 
 Sign-off runs the bench in Verilator on the synthesized and the final
 netlist, with every cell written from Liberty as a continuous assignment or
-a process and no delays. On the netlists of RTL commit 1b6ef72,
-``test=workload`` with seed 3 and ``test=mixed`` with seeds 1 to 3 and from
-all ones fail at one record each, and the other 39 of the 44 runs pass. The
-item is listed as an open item of the command, because both netlists are
-correct and the simulation model loads the temperature registers one edge
-late.
+a process and no delays, each run from three random starts and from all
+ones.
 
-The failing runs were replayed from the ``.cmd`` files beside the logs of
-``signoff run signoff/rcal.toml --only gatesim``, with the bench of commit
-36567ac and a bench-side module that prints netlist signals 1 ps before and
-after every edge of ``clk``. In ``test=mixed`` with seed 1, ``temp_valid``
-rises at a falling edge with 0x58 in the low byte of ``temp_data`` and is
-high at rising edge 8928. In the RTL, ``u_temperature.temperature`` takes
-0x58 at edge 8928, and lane 2 loads +88 into
-``stage5_temperature_difference`` at edge 8929. In both netlists the
-temperature registers keep 0x8d at edge 8928 and take 0x58 at edge 8929.
-Lane 2 then loads -115 at edge 8929, and the record checked at edge 8938
-has a reflectivity of 225 where the model expects 217. The lane takes the
-value that the temperature registers held before the edge, as a flop must.
-The failure of ``test=workload`` with seed 3 is the same, with the load at
-edge 25145 and the record at edge 25155.
+With the bench of commit 36567ac, ``test=workload`` with seed 3 and
+``test=mixed`` with seeds 1 to 3 and from all ones failed on both netlists
+at one record each. The failing runs were replayed from the ``.cmd`` files
+beside the logs, with a bench-side module that prints netlist signals 1 ps
+before and after every edge of ``clk``. In ``test=mixed`` with seed 1,
+``temp_valid`` rises at a falling edge with 0x58 in the low byte of
+``temp_data`` and is high at rising edge 8928. In the RTL,
+``u_temperature.temperature`` takes 0x58 at edge 8928. In both netlists
+the temperature registers keep 0x8d at edge 8928 and take 0x58 at edge
+8929, so lane 2 loads -115 instead of +88 into
+``stage5_temperature_difference``, and the record checked at edge 8938 has
+a reflectivity of 225 where the model expects 217.
 
 The cause is the enable multiplexer in front of each temperature register,
 an ``sg13g2_mux2_1`` selected by ``temp_valid`` (``u_temperature._29_``
-drives bit 0). One picosecond before edge 8928 its output still holds 0x8d,
-while ``temp_valid`` is high and ``temp_data`` is 0x58. In the model that
-Verilator generates, these assignments are updated only after a rising edge
-of ``clk``, a reset edge or power-on, the triggers of the writers of their
-inputs that it knows. The bench writes ``temp_valid`` and ``temp_data`` from
-static tasks of its ``bench`` class, which the scheduler does not count as
-writers, so a change at a falling edge reaches the multiplexer only in the
-update after the next rising edge. The RTL is not affected, because the
-enable is read inside the register's own process. Inputs that processes of
-the bench module write, such as ``pt_data``, also trigger on the falling
-edge of ``clk`` and are not affected.
+drives bit 0), whose output still held 0x8d 1 ps before edge 8928. The
+model that Verilator generates updates a continuous assignment only after
+a process that it knows as a writer of one of its inputs has run. The bench
+wrote ``temp_valid`` and ``temp_data`` from static tasks of its ``bench``
+class, which the scheduler does not count as writers, so the multiplexers
+were updated only after the next rising edge of ``clk``, a reset edge or
+power-on. The RTL is not affected, because the enable is read inside the
+register's own process. In the replays, moving the temperature registers
+behind a clock gate of their own left the same five failures, while the
+multiplexer written into the register's process, 1 ps clock-to-output on
+every flop, or the two inputs driven from a process of the bench module
+each made all 44 runs on the synthesized netlist pass.
 
-The clocks play no part. In the synthesized netlist the temperature
-registers are clocked by ``clk`` and the registers of lane 2 by
-``g_lane_2_.u_gate_lane.u_cell`` (``sg13g2_slgcp_1``), whose enable
-``g_lane_2_.lane_enable_q`` is high from edge 8924 to 8937. The command's
-flattening turns the buffers of the final clock tree into plain
-connections, so the final netlist has the same clock structure in the
-model. Verilator computes the gated clocks in its active region, and every
-register clocked at one edge takes its new value in the same update. A
-clock gate of their own for the temperature registers changes when they
-sample, not the stale value at their data inputs, and so leaves the
-failures unchanged. With 1 ps clock-to-output on every flop, the
-multiplexers are also updated on the trigger of the delay queue, which
-fires at every falling edge of ``clk`` where the bench's clock generator
-resumes, and the runs pass for that reason.
+Every input that the class tasks write (``rst_n``, ``reg_rst_n``,
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``temp_valid``,
+``temp_data``, ``pt_mask`` and ``pt_data``) now reaches the dut through one
+process of the bench module, which copies them in the same time step and
+then waits for the next change. ``pt_valid`` and ``rec_credit`` were
+already written only by module processes. The copy must be a process with
+an event control. An ``assign`` is merged into a plain connection, and a
+combinational ``always`` block is evaluated only once at time zero, so the
+dut saw no temperature load. The stimulus is unchanged: VCD traces of the
+dut's ports in all eleven RTL runs, before and after the change, carry the
+same values at every time step, and the bench prints the same lines.
 
-The design is not at fault. The bench sets ``temp_valid`` and
-``temp_data`` 3.57 ns before the rising edge, against the 2.5 ns input
-delay that sign-off times, and the register enable comes straight from a
-port. The table gives the replays of all 44 runs on the synthesized
-netlist.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - model
-     - failing runs
-   * - as the command builds it
-     - 5
-   * - temperature registers behind a clock gate of their own, enable tied
-       high
-     - 5, the same records
-   * - enable multiplexer written into the temperature register's process
-     - 0
-   * - 1 ps clock-to-output on every flop
-     - 0
-   * - ``temp_valid`` and ``temp_data`` driven from a process of the bench
-       module
-     - 0, and 0 on the final netlist
-
-``tests/netlist_compare`` stands in for the item: the RTL and each netlist
-run side by side on the same traffic and temperature loads, and their port
-traces must be equal.
+``signoff run signoff/rcal.toml --only gatesim -j 4`` on commit b8e27e5,
+on the synthesized netlist and the final database of run 08, passes all
+11 runs from all four starts on both netlists, 88 runs in all.
+``tests/netlist_compare`` stays as an own check. It runs the RTL in
+Verilator and each netlist in Icarus with 10 ps clock-to-output on the
+flops and compares every port in every cycle, so it does not rest on the
+zero-delay model of the netlist.
 
 Own checks
 ----------
