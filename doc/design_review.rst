@@ -7,8 +7,8 @@ and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case are listed. Findings R1 to R8
 come from the first review of the plan, S1 to S5 from a second review of the
 corrected plan, T1 to T3 from the bench and the first placement, and T4 to T6
-from the first whole sign-off. The rcal specification and the rcal interface
-include every fix.
+from the first whole sign-off, and U1 to U4 from the closure of revision A.
+The rcal specification and the rcal interface include every fix.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +241,45 @@ include every fix.
        corner with 12% more, and routed setup missed by 0.574 ns.
      - Every stage estimates wires at each corner's scale.
      - Run 07: +0.278 ns extracted.
+   * - U1
+     - high
+     - Found after the first whole sign-off. The power check averaged the
+       whole workload run, mostly the table load and the gaps between
+       firings, so it signed off 8.85 mW and computed the static drop at
+       about a seventeenth of the burst's current. The idle target was read
+       two ways, 2.9% and 44%.
+     - The sustained burst and the idle state are defined once, the
+       workload run ends with such a burst, and the power window names its
+       figures.
+     - Run 09: 156.52 mW, 0.13% drop on each rail. ``tests/idle_power``:
+       3.0%.
+   * - U2
+     - low
+     - The first estimate of about 31,000 placed cells was 45% under the
+       56,517 placed, because the kit maps the lanes' arithmetic into small
+       two-input cells.
+     - The specification gives the corrected size by unit. No logic was
+       added or removed.
+     - ``make unit-cells`` on run 08, sign-off ``size``.
+   * - U3
+     - medium
+     - The interface left open how long ``pt_ready`` stays low around a set
+       swap, so a swap hold kept one cycle too long (``!swap_apply`` stuck at
+       1) passed every run.
+     - The rcal interface (section Set swap) gives the cycles edge by edge.
+     - Assertion ``swap_ready_timing`` in runs ``test=swap``, ``test=idle``
+       and ``test=mixed``. Sign-off ``mutants`` catches the mutant.
+   * - U4
+     - medium
+     - The gate simulation failed at one record in five runs on both
+       netlists. The bench drove ``temp_valid`` and ``temp_data`` from class
+       tasks, which the simulator does not count as writers, so the
+       netlist's temperature enable multiplexers were updated only at the
+       next clock edge and the registers loaded one edge late. The design
+       was cleared by replay.
+     - Every input that the bench's class tasks write reaches the block
+       through a process of the bench module.
+     - Sign-off ``gatesim``: 88 of 88 runs pass on both netlists.
 
 These budgets were recomputed and held: latency (13 of 16 cycles), throughput
 with distinct and shared banks, the read path (about 0.4 ns of slack at the
