@@ -348,8 +348,8 @@ Scan
 Full scan is inserted in the layout flow, so the chains exist only in the
 final netlist and not in the synthesized one. Every chain runs from
 ``scan_in[i]`` to ``scan_out[i]`` through the scan inputs of its flops and
-keeps to one clock. The lengths below were traced on the final database of
-run 08 and hold for revision B, which adds no flop.
+keeps to one clock. The lengths below were traced on the final databases of
+run 08 and of the revision B ECO run, which agree.
 
 .. list-table:: scan chains
    :header-rows: 1
