@@ -22,6 +22,9 @@ VIEW_SDC_rcal_shift ?= constraints/rcal_shift.sdc
 VIEW_SDC_rcal_revb_func ?= constraints/rcal_revb_func.sdc
 VIEW_SDC_rcal_revb_shift ?= constraints/rcal_shift.sdc
 
+# a mode's SDC can source another, so every SDC counts towards the views that read one
+VIEW_SDC_FILES ?= $(wildcard constraints/*.sdc)
+
 .PHONY: views
 
 # GDS, abstract LEF, netlist and typical SPEF of one revision
@@ -65,7 +68,7 @@ endef
 # functional timing model at one corner, a session each
 define corner_liberty
 $(2)/work/liberty_$(3).hash: build/$(1)/final.gds $(2)/$(1)_$(3).spef $(VIEW_SDC_$(1)_func) FORCE
-	$$(call stamp,build/$(1)/final.odb $(2)/$(1)_$(3).spef $(VIEW_SDC_$(1)_func) flow/views.tcl,$(view_libs_$(3)))
+	$$(call stamp,build/$(1)/final.odb $(2)/$(1)_$(3).spef $(VIEW_SDC_FILES) flow/views.tcl,$(VIEW_SDC_$(1)_func) $(view_libs_$(3)))
 $(2)/$(1)_$(3).lib: $(2)/work/liberty_$(3).hash
 	VIEW=liberty VIEW_DB=build/$(1)/final.odb VIEW_SPEF=$(2)/$(1)_$(3).spef VIEW_SDC=$(VIEW_SDC_$(1)_func) \
 	  VIEW_LIBS="$(view_libs_$(3))" VIEW_LIBRARY=$(1)_$(3) VIEW_WORK=$$(@D)/work VIEW_OUT=$$@ \
@@ -75,7 +78,7 @@ endef
 # constraints of one mode, written out with the layout and all three corners read
 define mode_sdc
 $(2)/work/sdc_$(3).hash: build/$(1)/final.gds $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).spef) $(VIEW_SDC_$(1)_$(3)) FORCE
-	$$(call stamp,build/$(1)/final.odb $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).spef) $(VIEW_SDC_$(1)_$(3)) flow/views.tcl,$(foreach corner,$(VIEW_CORNERS),$(view_libs_$(corner))))
+	$$(call stamp,build/$(1)/final.odb $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).spef) $(VIEW_SDC_FILES) flow/views.tcl,$(VIEW_SDC_$(1)_$(3)) $(foreach corner,$(VIEW_CORNERS),$(view_libs_$(corner))))
 $(2)/$(1)_$(3).sdc: $(2)/work/sdc_$(3).hash
 	VIEW=sdc VIEW_DB=build/$(1)/final.odb VIEW_SDC=$(VIEW_SDC_$(1)_$(3)) \
 	  $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(view_libs_$(corner))" VIEW_SPEF_$(corner)=$(2)/$(1)_$(corner).spef) \

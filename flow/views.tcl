@@ -55,24 +55,28 @@ switch $view {
     read_db $::env(VIEW_DB)
     read_spef $::env(VIEW_SPEF)
 
-    # The model is timed from a copy of the functional SDC in which every set_driving_cell line is
-    # left out, since write_timing_model counts a port's driving cell into its arcs, the clock ports'
-    # into each clock-to-output. The copy is read as the mode's SDC in all else.
-    set file [open $::env(VIEW_SDC)]
-    set lines [split [read $file] "\n"]
-    close $file
-    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-    if {[string match *set_driving_cell* [join $kept "\n"]]} {
-      error "$::env(VIEW_SDC) sets a driving cell in a form that the copy cannot leave out"
+    # The model is timed without the ports' driving cells, since write_timing_model counts them into
+    # its arcs, the clock ports' into each clock-to-output. set_driving_cell does nothing while the
+    # mode's SDC, and any file that it sources, is read; the constraints written back must hold none.
+    set ::driving_cells_left_out 0
+    foreach command {::set_driving_cell ::sta::set_driving_cell} {
+      rename $command {}
+      proc $command {args} {
+        incr ::driving_cells_left_out
+      }
     }
-    set copy [file join $::env(VIEW_WORK) [file rootname [file tail $::env(VIEW_SDC)]]_without_drivers.sdc]
-    set file [open $copy w]
-    puts $file [join $kept "\n"]
-    close $file
-    puts "[expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out of $copy"
-
     set ::clock_tree_built 1
-    read_constraints $copy
+    read_constraints $::env(VIEW_SDC)
+
+    set copy [file join $::env(VIEW_WORK) [file rootname [file tail $::env(VIEW_SDC)]]_without_drivers.sdc]
+    write_sdc -no_timestamp $copy
+    set file [open $copy]
+    set written [read $file]
+    close $file
+    if {[regexp -line {^\s*set_driving_cell\s} $written]} {
+      error "$copy still sets a driving cell"
+    }
+    puts "$::driving_cells_left_out set_driving_cell commands left out of $::env(VIEW_SDC), none in $copy"
     write_timing_model -library_name $::env(VIEW_LIBRARY) $output
   }
 
