@@ -16,8 +16,16 @@ proc area_of {inst} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# The strip density is a target of the first placement, before the tree and the repairs fill the
+# strips, so on a routed database (CHECK_ROUTED=1) it is printed as not judged.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+
 # A check's script returns {passed text}. An error means it could not run, which fails too.
 proc check {name script} {
+  if {$::routed && $name eq "strip density"} {
+    puts [format "%-4s  %-17s %s" "OUT" $name "not judged on a routed database, judged on the global placement in make ci"]
+    return
+  }
   try {
     lassign [uplevel #0 $script] passed text
   } on error {message} {
@@ -341,6 +349,9 @@ proc pin_edge {bterm} {
   return inside
 }
 
+# records and credits on the east edge, or in revision B on the eastern 40% of the north edge
+set record_edge [expr {[info exists ::env(RECORD_EDGE)] ? $::env(RECORD_EDGE) : "east"}]
+
 check "pin sides" {
   lassign [column saturation] - - spine_x1
   lassign [column range] spine_x2
@@ -348,7 +359,8 @@ check "pin sides" {
   set die_middle [expr {[microns [expr {[$die yMin] + [$die yMax]}]] / 2}]
   set problems {}
   set west_y {}
-  set counts [dict create west 0 east 0 south 0]
+  set counts [dict create west 0 east 0 north 0 south 0]
+  set record_x_least [expr {[microns [$die xMin]] + 0.6 * [microns [expr {[$die xMax] - [$die xMin]}]]}]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
@@ -360,9 +372,12 @@ check "pin sides" {
       set wanted west
       lappend west_y $y1 $y2
     } elseif {[string match rec_* $name]} {
-      set wanted east
-      if {$y1 < $die_middle} {
+      set wanted $::record_edge
+      if {$wanted eq "east" && $y1 < $die_middle} {
         lappend problems "$name is south of the east edge's middle"
+      }
+      if {$wanted eq "north" && $x1 < $record_x_least} {
+        lappend problems [format "%s at x %.2f, west of 60%% of the width (%.2f)" $name $x1 $record_x_least]
       }
     } else {
       set wanted south
@@ -388,8 +403,10 @@ check "pin sides" {
     lappend problems [format "clk at x %.1f, the spine's centre is %.1f" $clk_x $spine_middle]
   }
   list [expr {![llength $problems]}] [expr {[llength $problems] ? [some $problems] : [format \
-    "%d pt_ west centred at y %.1f (middle %.1f), %d rec_ east in the north half, %d south under the spine, clk %.1f um off its centre" \
-    [dict get $counts west] $west_middle $die_middle [dict get $counts east] [dict get $counts south] [expr {abs($clk_x - $spine_middle)}]]}]
+    "%d pt_ west centred at y %.1f (middle %.1f), %d rec_ %s, %d south under the spine, clk %.1f um off its centre" \
+    [dict get $counts west] $west_middle $die_middle [dict get $counts $::record_edge] \
+    [expr {$::record_edge eq "east" ? "east in the north half" : "north east of 60% of the width"}] \
+    [dict get $counts south] [expr {abs($clk_x - $spine_middle)}]]}]
 }
 
 # layers that a net's routed wire uses, once for each net

@@ -37,13 +37,34 @@ proc rotate_macro {block} {
 
 proc route_on_top_metal {block} {
   set layer [[$block getTech] findLayer TopMetal2]
-  set wire [odb::dbWire_create [[$block findBTerm pt_valid] getNet]]
+  set net [[$block findBTerm pt_valid] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   $encoder newPath $layer ROUTED
   $encoder addPoint 200000 200000
   $encoder addPoint 260000 200000
   $encoder end
+}
+
+# a record pin moved to the west end of its edge's allowed part
+proc misplace_record_pin {block} {
+  set pin [lindex [[$block findBTerm "rec_data\[0\]"] getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  set die [$block getDieArea]
+  odb::dbBox_destroy $box
+  if {[info exists ::env(RECORD_EDGE)] && $::env(RECORD_EDGE) eq "north"} {
+    set x [expr {[$die xMin] + ([$die xMax] - [$die xMin]) / 2}]
+    odb::dbBox_create $pin $layer $x $y1 [expr {$x + $x2 - $x1}] $y2
+  } else {
+    set y [expr {[$die yMin] + ([$die yMax] - [$die yMin]) / 4}]
+    odb::dbBox_create $pin $layer $x1 $y $x2 [expr {$y + $y2 - $y1}]
+  }
 }
 
 proc open_chain {block} {
@@ -54,6 +75,7 @@ set faults {
   rotate_macro {"macro placement"}
   route_on_top_metal {"routing layers" "TopMetal2 empty"}
   open_chain {"scan chains"}
+  misplace_record_pin {"pin sides"}
 }
 
 # Each fault must turn checks that pass on the original into failures, or it shows nothing.
