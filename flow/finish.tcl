@@ -10,24 +10,6 @@ proc scaled_spef {corner} {
   return $::out/final_$corner.spef
 }
 
-# A Liberty view is written in a session with its own corner alone: with both loaded, the fast
-# view takes the slow clock-to-output. The ports' driving cells stay out of its arcs.
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
-  read_physical
-  read_liberty [expr {$corner eq "slow" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
-  foreach lib [expr {$corner eq "slow" ? $::env(MACRO_LIBS_SLOW) : $::env(MACRO_LIBS_FAST)}] {
-    read_liberty $lib
-  }
-  read_db $out/final.odb
-  read_spef [scaled_spef $corner]
-  set ::clock_tree_built 1
-  source_sdc $::env(SDC_FUNC)
-  set_drive 0 [all_inputs]
-  write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
-  exit
-}
-
 load_stage eco
 source flow/wire_rc.tcl
 set ::clock_tree_built 1

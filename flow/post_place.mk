@@ -62,9 +62,6 @@ $(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$(BUILD_DIR)/eco.odb $(SDC_FUNC) flow/finish.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(METAL_FILL) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || { tail -30 $(BUILD_DIR)/finish.log; exit 1; }
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/view_$$corner.log 2>&1 || { tail -20 $(BUILD_DIR)/view_$$corner.log; exit 1; }; \
-	done
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  -e 's|<map-file>.*</map-file>|<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>|' \
 	  $(PLATFORM_DIR)/sg13g2.lyt > $(BUILD_DIR)/klayout.lyt
