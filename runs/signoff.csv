@@ -1,19 +1,21 @@
 name,figure,value
-rcal,bench_cycles,26177
+rcal,bench_burst_end_ns,196850
+rcal,bench_burst_start_ns,189707
+rcal,bench_cycles,27779
 rcal,bench_latency_cycles,13
 rcal,bench_points_per_cycle,4
-rcal,bench_workload_end_ns,186972
+rcal,bench_workload_end_ns,198415
 rcal,bench_workload_start_ns,164553
-rcal,cell_area_um2,838333
+rcal,cell_area_um2,838195
 rcal,core_area_um2,3.48034e+06
 rcal,die_area_um2,3.56269e+06
 rcal,excepted_endpoints,654
 rcal,exceptions,16
-rcal,hold_slack_ns,0.030094
+rcal,hold_slack_ns,0.028773
 rcal,max_delays_ns,67.143
 rcal,period_ns,7.143
-rcal,power_mw,8.85206
-rcal,setup_slack_ns,0.277844
+rcal,power_mw,156.552
+rcal,setup_slack_ns,0.354819
 rcal,synth_cells,43944
 rcal,timed_endpoints,35457
-rcal,wire_length_um,3.90496e+06
+rcal,wire_length_um,3.90505e+06
