@@ -116,6 +116,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.hash
 	@cat $(BUILD_DIR)/reports/place.txt
 
 include flow/post_place.mk
+include eco/revb.mk
 
 PICTURE ?= runs/$(DESIGN)_place.png
 PICTURE_WIDTH ?= 560
@@ -198,11 +199,12 @@ insertion-delay-fault:
 	! FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(BUILD_DIR)/final_slow.spef INSERTION_EXTRA=tests/cases/insertion_fault.tcl \
 	  openroad -no_splash -exit tests/final_layout/insertion.tcl
 
+OUTLINE_START ?= $(BUILD_DIR)/scan.odb
 outline:
-	FINAL_DB=$(FINAL_DB) START_DB=$(BUILD_DIR)/scan.odb openroad -no_splash -exit tests/final_layout/outline.tcl
+	FINAL_DB=$(FINAL_DB) START_DB=$(OUTLINE_START) openroad -no_splash -exit tests/final_layout/outline.tcl
 
 outline-fault:
-	! FINAL_DB=$(FINAL_DB) START_DB=$(BUILD_DIR)/scan.odb OUTLINE_EXTRA=tests/cases/outline_fault.tcl \
+	! FINAL_DB=$(FINAL_DB) START_DB=$(OUTLINE_START) OUTLINE_EXTRA=tests/cases/outline_fault.tcl \
 	  openroad -no_splash -exit tests/final_layout/outline.tcl
 
 tm2-spacing:
@@ -224,19 +226,43 @@ idle-power-fault:
 final-netlist-compare:
 	COMPARE_NETLIST=$(FINAL_DB) COMPARE_DIR=$(BUILD_DIR)/final_netlist_compare tests/netlist_compare/run.sh
 
-final-checks: insertion-delay outline tm2-spacing idle-power final-netlist-compare
-final-check-faults: insertion-delay-fault outline-fault tm2-spacing-fault idle-power-fault
+# floorplan and pin sides on the routed database; records east, or north in revision B
+RECORD_EDGE ?= east
+.PHONY: final-floorplan final-floorplan-faults
+final-floorplan:
+	CHECK_DB=$(FINAL_DB) CHECK_ROUTED=1 RECORD_EDGE=$(RECORD_EDGE) openroad -no_splash -exit flow/check_floorplan.tcl
 
-# The whole sign-off: every level rebuilt as needed up to the GDS, the command in both modes, then the
-# own checks on the final layout. Every part runs; any failure fails the whole.
+final-floorplan-faults:
+	CHECK_DB=$(FINAL_DB) CHECK_ROUTED=1 RECORD_EDGE=$(RECORD_EDGE) openroad -no_splash -exit tests/cases/check_floorplan_faults.tcl
+
+final-checks: final-floorplan insertion-delay outline tm2-spacing idle-power final-netlist-compare
+final-check-faults: final-floorplan-faults insertion-delay-fault outline-fault tm2-spacing-fault idle-power-fault
+
+# Revision B's final layout gets the same own checks, its frozen parts are compared with revision A's,
+# and the pin check's faults run again with the records on the north edge.
+.PHONY: revb-checks revb-check-faults revb-signoff-run
+revb-checks: revb-frozen
+	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing idle-power \
+	  BUILD_DIR=$(REVB_DIR) FINAL_DB=$(REVB_DIR)/final.odb OUTLINE_START=$(BUILD_DIR)/scan.odb RECORD_EDGE=north
+
+revb-check-faults: revb-frozen-faults
+	$(MAKE) --no-print-directory final-floorplan-faults BUILD_DIR=$(REVB_DIR) FINAL_DB=$(REVB_DIR)/final.odb RECORD_EDGE=north
+
+revb-signoff-run:
+	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --record
+
+# The whole sign-off: both revisions rebuilt as needed up to the GDS and their views, the command on
+# each in both modes, then the own checks on each final layout. Every part runs; any failure fails
+# the whole.
 signoff:
-	@$(MAKE) --no-print-directory finish || exit 1; \
+	@$(MAKE) --no-print-directory finish revb views || exit 1; \
 	failed=""; passed=0; \
 	run() { echo "== $$1"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=final; then passed=$$((passed + 1)); else failed="$$failed $$1"; fi; \
 	  echo "== $$1: $$(( $$(date +%s) - start )) s"; }; \
 	run signoff-run; \
-	for part in own-checks own-check-faults final-checks final-check-faults; do run $$part; done; \
+	run revb-signoff-run; \
+	for part in own-checks own-check-faults final-checks final-check-faults revb-checks revb-check-faults; do run $$part; done; \
 	count=$$(echo $$failed | wc -w); \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; fi; \
 	echo "signoff: $$passed passed, $$count failed"; \
@@ -256,8 +282,8 @@ ci:
 	run function; \
 	run global-place; \
 	case "$$failed" in \
-	  *global-place*) failed="$$failed early check-floorplan check-floorplan-faults own-checks own-check-faults";; \
-	  *) run early; run check-floorplan; run check-floorplan-faults; run own-checks; run own-check-faults;; \
+	  *global-place*) failed="$$failed early revb-early check-floorplan check-floorplan-faults own-checks own-check-faults";; \
+	  *) run early; run revb-early; run check-floorplan; run check-floorplan-faults; run own-checks; run own-check-faults;; \
 	esac; \
 	count=$$(echo $$failed | wc -w); \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; fi; \
