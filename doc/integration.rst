@@ -8,8 +8,11 @@ macros, and sends one 48-bit record per point to the point-cloud packetizer
 over a credit link. It is one flat hard block on IHP SG13G2, 2,233.44 by
 1,595.16 um, with the pipeline on ``clk`` at 140 MHz and a table register
 port on ``regclk`` at 50 MHz, asynchronous to it. Two revisions are
-delivered. Revision A is built from the RTL, and its figures here come from
-run 08, the ECO on its routed database. Revision B is a script on revision
+delivered. Revision A is built from the RTL. Its pin, clock and port
+figures here were measured on the final database of run 08, and the drop on
+that of run 10, the same flow rebuilt from a clean checkout, which has the
+same floorplan, pins and grid and a port register spread within 7 ps of run
+08's. Revision B is a script on revision
 A's routed database that moves the record and credit pins to the north edge
 and tightens two budgets. The clock tree, macros, power grid and register
 port logic of revision B are those of revision A, so everything below but the
@@ -184,30 +187,27 @@ IR drop budget
 The specification's limit is 3% of the supply per rail for the whole chip,
 and the drops of the SoC grid and the block grid add, so the 3% is shared
 between the two levels. Sign-off measured the block's own part at the
-typical corner (1.2 V), fed at the points above, at the power of the bench
-workload.
+typical corner (1.2 V), fed at the points above, at the block's power in the
+sustained burst of the rcal specification (section Power), 156.55 mW with
+44.27 mW in the macros. This is the block's highest steady current.
 
-.. list-table:: static drop per rail
+.. list-table:: static drop per rail, revision A, run 10
    :header-rows: 1
    :widths: 16 42 42
 
    * - rail
-     - block grid, from the feed points to the cells (run 08)
+     - block grid, from the feed points to the cells
      - left to the SoC, from the supply to the feed points
    * - ``VDD``
-     - 0.088% (1.05 mV)
-     - 2.912%
+     - 0.129% (1.55 mV)
+     - 2.871%
    * - ``VSS``
-     - 0.07%
-     - 2.93%
+     - 0.131% (1.57 mV)
+     - 2.869%
 
-The run 08 figure rests on the bench workload's power, 8.852 mW, which is an
-average over bursts and the gaps between firings. The block draws much more
-during a burst, and the burst power figure is being re-measured. A static
-drop scales with the current, so the block's share during a burst is the
-run 08 drop times the ratio of burst power to the workload's, and the SoC's share
-shrinks by the same amount. The split above is final only once the drop has
-been judged at burst power.
+Revision B has the same grid and feed points and adds about 560 buffers on
+the record wires. Its drop, judged by its own sign-off in the same run,
+is given in the README.
 
 Clocks
 ------
