@@ -99,11 +99,11 @@ rectangles on Metal4 at a 4.32 um pitch, and they run from x = 1,340.54 um,
 just east of 60% of the die width (1,340.06 um), to x = 2,200.42 um, short
 of the core's east end at 2,223.36 um. The ECO places them in the order of
 the registers behind them from west to east, not in bus order, so the SoC
-must take each pin's position from the abstract LEF. In the database of the
-revision B ECO run the four ``rec_credit`` pins come first, then the four
-``rec_valid`` pins, then the 192 ``rec_data`` pins.
+must take each pin's position from the abstract LEF. In the database of run
+10 the four ``rec_credit`` pins come first, then the four ``rec_valid`` pins,
+then the 192 ``rec_data`` pins.
 
-.. list-table:: revision B record pins, revision B ECO run
+.. list-table:: revision B record pins, run 10
    :header-rows: 1
    :widths: 34 8 10 22 10 16
 
@@ -260,9 +260,9 @@ output pin of the functional ports (718 on ``clk``, 83 on ``regclk``).
      - 0.195
      - 0.191 to 0.199
 
-Revision B keeps this tree. On the database of the revision B ECO run the
-means of ``clk`` are 2.357, 1.492 and 1.019 ns at the slow, typical and fast
-corners, and every other figure of the table is unchanged.
+Revision B keeps this tree. In its sign-off in run 10 the means of ``clk``
+are 2.356, 1.491 and 1.018 ns at the slow, typical and fast corners, and its
+port registers lie within 0.417 ns of the mean at the slow corner.
 
 The latest port registers are the branch gates' enable registers, which
 sample ``pt_valid`` and are clocked 0.35 ns after the rest by design. At the
@@ -349,7 +349,8 @@ Full scan is inserted in the layout flow, so the chains exist only in the
 final netlist and not in the synthesized one. Every chain runs from
 ``scan_in[i]`` to ``scan_out[i]`` through the scan inputs of its flops and
 keeps to one clock. The lengths below were traced on the final databases of
-run 08 and of the revision B ECO run, which agree.
+run 08 and of a development build of the revision B script, which agree,
+and revision B keeps every flop and the scan paths from them.
 
 .. list-table:: scan chains
    :header-rows: 1
