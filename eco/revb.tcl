@@ -1,5 +1,14 @@
 source flow/common.tcl
 
+# The router's checker keeps the design of the last routing for the rest of a session, so the clock
+# wires put back below are checked in a session of their own.
+if {[info exists ::env(REVB_CHECK_BOX)]} {
+  read_physical
+  read_db $::env(REVB_CHECK_DB)
+  drt::check_drc -box $::env(REVB_CHECK_BOX) -output_file $::env(REVB_CHECK_REPORT)
+  exit
+}
+
 # revision A's routed database and parasitics, timed with revision B's constraints
 set start $::env(REVB_START)
 read_physical
@@ -151,14 +160,12 @@ set ports [lsort -integer -index 2 $ports]
 set ports [lsort -integer -index 1 $ports]
 
 # The rec_ pins go on the north edge from 60% of the die width to the east end of the core, in the
-# order of their registers from west to east, on the Metal4 track grid. The first pin lies wholly
-# east of 60% of the width.
+# order of their registers from west to east, on the Metal4 track grid.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set pin_layer [[ord::get_db_tech] findLayer Metal4]
 set track [microns [$pin_layer getPitch]]
-set pin_width 0.2
-set first_x [expr {$track * ceil((0.6 * [microns [$die xMax]] + $pin_width / 2) / $track)}]
+set first_x [expr {$track * ceil(0.6 * [microns [$die xMax]] / $track + 0.5)}]
 set last_x [microns [$core xMax]]
 set pin_pitch [expr {$track * floor(($last_x - $first_x) / ([llength $ports] - 1) / $track)}]
 if {$pin_pitch < 2 * $track} {
@@ -169,7 +176,7 @@ set pin_x [dict create]
 set x $first_x
 foreach port $ports {
   set name [lindex $port 0]
-  place_pin -pin_name $name -layer Metal4 -location [list $x $north_y] -pin_size [list $pin_width 0.8] -force_to_die_boundary
+  place_pin -pin_name $name -layer Metal4 -location [list $x $north_y] -pin_size {0.2 0.8} -force_to_die_boundary
   dict set pin_x $name $x
   set x [expr {$x + $pin_pitch}]
 }
@@ -332,8 +339,8 @@ foreach plan $plans {
 lappend stages "$added buffers on the record and credit wires"
 
 # Every cell that was there before and kept its size keeps its place, and the new and resized cells
-# keep 0.5 um off the clock wiring on Metal1 and Metal2, which their pin access would otherwise push
-# aside in detailed routing.
+# keep at least 1 um off the clock wiring on Metal1 to Metal3, which their pin access would otherwise
+# push aside in detailed routing.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
@@ -343,7 +350,7 @@ foreach inst [$block getInsts] {
 set guards {}
 set path [odb::new_dbWirePath]
 set shape [odb::new_dbWirePathShape]
-set margin [dbu 0.5]
+set margin [dbu 1.0]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
     continue
@@ -359,7 +366,7 @@ foreach net [$block getNets] {
       } else {
         set layer [$box getTechLayer]
       }
-      if {[$layer getName] in {Metal1 Metal2}} {
+      if {[$layer getName] in {Metal1 Metal2 Metal3}} {
         lappend guards [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
       }
@@ -428,15 +435,99 @@ proc route_again {} {
   regexp {Found (\d+) net violations} $messages -> antennas
   return [list $markers $antennas]
 }
-lassign [route_again] markers antennas
-lappend stages "detailed route round 0: $markers router markers, $antennas antenna violations"
-for {set round 1} {$antennas ne "0" && $round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
+proc route_and_repair {stage} {
   lassign [route_again] markers antennas
-  lappend stages "detailed route round $round: $markers router markers, $antennas antenna violations"
+  lappend ::stages "$stage, round 0: $markers router markers, $antennas antenna violations"
+  for {set round 1} {$antennas ne "0" && $round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    lassign [route_again] markers antennas
+    lappend ::stages "$stage, round $round: $markers router markers, $antennas antenna violations"
+  }
+  return [list $markers $antennas]
+}
+lassign [route_and_repair "detailed route"] markers antennas
+
+# The router can still push a clock wire aside where a new wire passes. Such a clock net takes its
+# wiring from revision A back, the nets that its wires then touch lose theirs and are routed again,
+# and the check repeats while it makes progress.
+proc changed_clock_nets {} {
+  set changed {}
+  dict for {name signature} $::clock_wires {
+    if {[wire_signature [[block] findNet $name]] ne $signature} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+set previous [odb::dbDatabase_create]
+odb::read_db $previous $start/final.odb
+set previous_block [[$previous getChip] getBlock]
+set last {}
+for {set round 1} {$round <= 3} {incr round} {
+  set changed [changed_clock_nets]
+  if {$changed eq {} || $changed eq $last} {
+    break
+  }
+  set last $changed
+  set box {}
+  foreach name $changed {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    $wire append [[$previous_block findNet $name] getWire]
+    set shapes [odb::new_dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $shape]} {
+        set edge [$shape cget -shape]
+        set corners [list [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]]
+        if {$box ne {}} {
+          set corners [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+            [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+        }
+        set box $corners
+      }
+    }
+    odb::delete_dbWirePathItr $shapes
+  }
+  write_db $out/revb_check.odb
+  set ::env(REVB_CHECK_DB) $out/revb_check.odb
+  set ::env(REVB_CHECK_BOX) $box
+  set ::env(REVB_CHECK_REPORT) $reports/revb_clock_drc.rpt
+  exec openroad -no_splash -threads $::env(THREADS) -exit eco/revb.tcl > $reports/revb_clock_check.log 2>&1
+  unset ::env(REVB_CHECK_BOX)
+  file delete $out/revb_check.odb
+  set file [open $reports/revb_clock_drc.rpt]
+  set messages [read $file]
+  close $file
+  set others [dict create]
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $messages] {
+    set names [lmap token [regexp -all -inline {net:\S+} $sources] {string map {\\ ""} [string range $token 4 end]}]
+    set restored 0
+    foreach name $names {
+      if {$name in $changed} {
+        set restored 1
+      }
+    }
+    if {!$restored} {
+      continue
+    }
+    foreach name $names {
+      if {$name ni $changed && ![dict exists $clock_wires $name]} {
+        dict set others $name [$block findNet $name]
+      }
+    }
+  }
+  dict for {name net} $others {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend stages "clock round $round: [llength $changed] clock nets restored, [dict size $others] nets in their way routed again"
+  lassign [route_and_repair "clock round $round"] markers antennas
 }
 set placement_errors [capture $reports/revb_check_placement.txt {check_placement -verbose}]
 if {[string trim $placement_errors] ne ""} {
@@ -466,13 +557,8 @@ dict for {name entry} $before {
 }
 lappend stages "cells added [dict get $counts added], resized [dict get $counts resized], moved [dict get $counts moved], removed [dict get $counts removed]"
 
-# clock nets whose wiring the router changed
-set changed {}
-dict for {name signature} $clock_wires {
-  if {[wire_signature [$block findNet $name]] ne $signature} {
-    lappend changed $name
-  }
-}
+# the clock nets keep their wiring
+set changed [changed_clock_nets]
 lappend stages "[llength $changed] of [dict size $clock_wires] clock nets with changed wiring [join [lrange $changed 0 9] {, }]"
 
 # Metal fill to the kit's density rules, without TopMetal2, as in the finishing stage.
