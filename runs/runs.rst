@@ -98,3 +98,21 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - not rerun
      - 838,333
+   * - 10_clean_signoff, revision A
+     - 1b6ef72
+     - whole flow from a clean checkout, whole sign-off
+     - +0.355 (extracted)
+     - 0.00
+     - +0.029 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 838,195
+   * - 10_clean_signoff, revision B (11_revb_eco)
+     - 1b6ef72
+     - ECO on revision A's routed database, whole sign-off
+     - +0.146 (extracted)
+     - 0.00
+     - +0.029 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 846,082
