@@ -11,7 +11,9 @@ the views of both revisions, reran the whole sign-off of both levels with
 ``--record``, and ran every own check and its fault cases. Every stage whose
 inputs had not changed in content was kept, by its hash, and the flow
 scripts of revision A are the same at all three commits. ``signoff run
---release`` ran on each level after ``make signoff`` had recorded it.
+--release`` ran on revision A while ``make signoff`` went on, against the
+record that commit 3329532 had written for the same database, and on
+revision B once ``make signoff`` had recorded it.
 
 Cause and fix
 -------------
@@ -24,7 +26,7 @@ Gate-level simulation). Power and drop are judged at the sustained burst
 Size, and the swap hold mutant is caught by the bench.
 
 A rebuild of revision A does not repeat run 08 exactly. The databases are
-equal up to the clock tree, whose report lines match, but the repair at
+equal up to placement and the clock tree's report lines match, but the repair at
 global route and the detailed router give other results from there on,
 with the thread count pinned at 8. Run 10's database has 509 antenna diodes
 against 535, and 56,491 placed cells against 56,517.
