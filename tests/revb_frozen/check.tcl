@@ -8,13 +8,13 @@ proc fail {message} {
   exit 1
 }
 
-proc item {name problems message} {
+proc item {name problems message {limit 5}} {
   incr ::items
   if {[llength $problems]} {
     incr ::failures
-    set shown [lrange $problems 0 4]
-    if {[llength $problems] > 5} {
-      lappend shown "[expr {[llength $problems] - 5}] more"
+    set shown [lrange $problems 0 [expr {$limit - 1}]]
+    if {[llength $problems] > $limit} {
+      lappend shown "[expr {[llength $problems] - $limit}] more"
     }
     puts "FAIL  $name: [join $shown {; }]"
   } else {
@@ -106,6 +106,50 @@ proc supply_shapes {block name} {
   return [lsort $shapes]
 }
 
+# every wire segment, via and patch of a net's routing, by layer or via name and box
+set wire_path [odb::new_dbWirePath]
+set wire_shape [odb::new_dbWirePathShape]
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::new_dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $::wire_path]} {
+    while {[$iterator getNextShape $::wire_shape]} {
+      set box [$::wire_shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        lappend shapes "via [$via getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      } else {
+        lappend shapes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+
+  # The path iterator skips the router's patches (RECT), so the decoder reads them. Their corners
+  # are offsets from the last point, stored as the four entries from the patch's own index on.
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lassign [lmap i {0 1 2 3} {$wire getData [expr {$index + $i}]}] x1 y1 x2 y2
+      set corners [list [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] [expr {$x + max($x1, $x2)}] \
+        [expr {$y + max($y1, $y2)}]]
+      lappend shapes "[[$decoder getLayer] getName] patch $corners"
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return [lsort $shapes]
+}
+
 # The register port logic is the bridge hierarchy and every cell on a reg_* port's net: the port
 # buffers and antenna diodes.
 proc register_port_cells {block} {
@@ -171,6 +215,66 @@ foreach name {VDD VSS} {
   }
   item "supply $name" $problems "[llength $after] special wires and vias, identical"
 }
+
+# clock wiring, shape for shape, of every net that is a clock net in revision A
+set problems {}
+set clock_nets 0
+set shape_count 0
+set changed 0
+set unwired {}
+foreach net [$start getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  incr clock_nets
+  set name [$net getName]
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired "$name has no wiring in revision A"
+    continue
+  }
+  set other [$final findNet $name]
+  if {$other eq "NULL"} {
+    incr changed
+    lappend problems "$name missing in revision B"
+    continue
+  }
+  set before [wire_shapes [$net getWire]]
+  set after {}
+  if {[$other getWire] ne "NULL"} {
+    set after [wire_shapes [$other getWire]]
+  }
+  incr shape_count [llength $before]
+  if {$before eq $after} {
+    continue
+  }
+  set balance [dict create]
+  foreach shape $before {
+    dict incr balance $shape
+  }
+  foreach shape $after {
+    dict incr balance $shape -1
+  }
+  set missing 0
+  set added 0
+  foreach count [dict values $balance] {
+    if {$count > 0} {
+      incr missing $count
+    } else {
+      incr added [expr {-$count}]
+    }
+  }
+  incr changed
+  lappend problems "$name $missing of its shapes missing, $added added"
+}
+set problems [lsort $problems]
+if {$changed > 0} {
+  set problems [list "$changed of $clock_nets clock nets with changed wiring" {*}$problems]
+}
+lappend problems {*}$unwired
+if {$clock_nets == 0} {
+  set problems [list "no clock nets in revision A" {*}$problems]
+}
+item "clock wiring" $problems "$clock_nets clock nets, all $shape_count wires, vias and patches identical" 6
 
 # register port logic
 set before [register_port_cells $start]

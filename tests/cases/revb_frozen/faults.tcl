@@ -98,12 +98,86 @@ proc bridge_cell_moved {block} {
   error "no bridge cell"
 }
 
+# One clock net's wire is decoded and written again, with one straight segment one track of its
+# layer to the side. Only nets made of paths, plain points, vias and patches are taken, the entries
+# that the replay below writes back.
+proc clock_wire_shifted {block} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set entries {}
+    set plain 1
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH} {
+        lappend entries [list path [$decoder getLayer] [$decoder getWireType]]
+      } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+        lappend entries [list point {*}[$decoder getPoint]]
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        lappend entries [list via [$decoder getTechVia]]
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        set index [$decoder getJunctionId]
+        lappend entries [list patch {*}[lmap i {0 1 2 3} {$wire getData [expr {$index + $i}]}]]
+      } else {
+        set plain 0
+      }
+    }
+    odb::delete_dbWireDecoder $decoder
+    if {!$plain} {
+      continue
+    }
+
+    # a path of exactly two points on one layer
+    set target -1
+    for {set i 0} {$i + 2 < [llength $entries]} {incr i} {
+      if {[lindex $entries $i 0] eq "path" && [lindex $entries $i+1 0] eq "point" && [lindex $entries $i+2 0] eq "point"
+          && ($i + 3 == [llength $entries] || [lindex $entries $i+3 0] eq "path")} {
+        set target $i
+        break
+      }
+    }
+    if {$target < 0} {
+      continue
+    }
+    set pitch [[lindex $entries $target 1] getPitch]
+    lassign [lindex $entries $target+1] - x1 y1
+    lassign [lindex $entries $target+2] - x2 y2
+    if {$x1 == $x2} {
+      lset entries $target+1 [list point [expr {$x1 + $pitch}] $y1]
+      lset entries $target+2 [list point [expr {$x2 + $pitch}] $y2]
+    } else {
+      lset entries $target+1 [list point $x1 [expr {$y1 + $pitch}]]
+      lset entries $target+2 [list point $x2 [expr {$y2 + $pitch}]]
+    }
+
+    odb::dbWire_destroy $wire
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach entry $entries {
+      switch [lindex $entry 0] {
+        path {$encoder newPath [lindex $entry 1] [lindex $entry 2]}
+        point {$encoder addPoint [lindex $entry 1] [lindex $entry 2]}
+        via {$encoder addTechVia [lindex $entry 1]}
+        patch {$encoder addRect {*}[lrange $entry 1 4]}
+      }
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+    return
+  }
+  error "no clock net with a straight segment to move"
+}
+
 set faults {
   macro_moved macros
   flop_added flops
   pin_west {record pins}
   supply_stripe_moved {supply VDD}
   bridge_cell_moved {register port cells}
+  clock_wire_shifted {clock wiring}
 }
 
 # Each fault must turn an item that passes on the original into a failure, and leave the others.
@@ -161,7 +235,7 @@ odb::dbBlock_create $chip bare
 set bare [file join $folder bare.odb]
 odb::write_db $database $bare
 odb::dbDatabase_destroy $database
-expect_failure bare_block $bare $bare {^REVB FROZEN FAIL: 6 of 6 items$}
+expect_failure bare_block $bare $bare {^REVB FROZEN FAIL: 7 of 7 items$}
 
 if {$failures > 0} {
   puts "REVB FROZEN FAULTS FAIL: $failures cases not caught, copies kept in $folder"
