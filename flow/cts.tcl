@@ -568,7 +568,6 @@ unset_case_analysis $test_pins
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 puts "repair buffers joined fences: [join_fences $areas]"
 detailed_placement
-optimize_mirroring
 estimate_parasitics -placement
 set_case_analysis 0 $test_pins
 lappend stages [timing_line "after hold repair"]
@@ -601,4 +600,4 @@ close $file
 if {[string trim $placement_errors] ne ""} {
   error "check_placement: [lindex [split [string trim $placement_errors] \n] 0]"
 }
-write_db $out/cts.odb
+write_db $out/cts_tree.odb
