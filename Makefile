@@ -188,15 +188,16 @@ own-check-faults: check-reset-fanin-faults reset-xsim-faults scan-shift-faults n
 
 # own checks of the final layout: insertion delay, outline, TopMetal2 spacing, idle power
 PYTHON_EXE ?= python3
-FINAL_DB ?= $(BUILD_DIR)/final.odb
+FINAL_DIR ?= $(BUILD_DIR)
+FINAL_DB ?= $(FINAL_DIR)/final.odb
 .PHONY: insertion-delay insertion-delay-fault outline outline-fault tm2-spacing tm2-spacing-fault
 .PHONY: idle-power idle-power-fault final-netlist-compare final-checks final-check-faults signoff
 
 insertion-delay:
-	FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(BUILD_DIR)/final_slow.spef openroad -no_splash -exit tests/final_layout/insertion.tcl
+	FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_DIR)/final_slow.spef openroad -no_splash -exit tests/final_layout/insertion.tcl
 
 insertion-delay-fault:
-	! FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(BUILD_DIR)/final_slow.spef INSERTION_EXTRA=tests/cases/insertion_fault.tcl \
+	! FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_DIR)/final_slow.spef INSERTION_EXTRA=tests/cases/insertion_fault.tcl \
 	  openroad -no_splash -exit tests/final_layout/insertion.tcl
 
 OUTLINE_START ?= $(BUILD_DIR)/scan.odb
@@ -208,23 +209,23 @@ outline-fault:
 	  openroad -no_splash -exit tests/final_layout/outline.tcl
 
 tm2-spacing:
-	$(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(FINAL_DIR)/final.gds
 
 tm2-spacing-fault:
-	mkdir -p $(BUILD_DIR)/tm2_cases
-	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py bad $(BUILD_DIR)/tm2_cases/bad.gds
-	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py good $(BUILD_DIR)/tm2_cases/good.gds
-	! $(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(BUILD_DIR)/tm2_cases/bad.gds
-	$(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(BUILD_DIR)/tm2_cases/good.gds
+	mkdir -p $(FINAL_DIR)/tm2_cases
+	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py bad $(FINAL_DIR)/tm2_cases/bad.gds
+	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py good $(FINAL_DIR)/tm2_cases/good.gds
+	! $(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(FINAL_DIR)/tm2_cases/bad.gds
+	$(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(FINAL_DIR)/tm2_cases/good.gds
 
 idle-power:
-	POWER_DB=$(FINAL_DB) POWER_SPEF=$(BUILD_DIR)/final.spef POWER_DIR=$(BUILD_DIR)/idle_power tests/idle_power/run.sh
+	POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_DIR)/final.spef POWER_DIR=$(FINAL_DIR)/idle_power tests/idle_power/run.sh
 
 idle-power-fault:
-	POWER_DB=$(FINAL_DB) POWER_SPEF=$(BUILD_DIR)/final.spef POWER_DIR=$(BUILD_DIR)/idle_power_fault tests/cases/idle_power_fault.sh
+	POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_DIR)/final.spef POWER_DIR=$(FINAL_DIR)/idle_power_fault tests/cases/idle_power_fault.sh
 
 final-netlist-compare:
-	COMPARE_NETLIST=$(FINAL_DB) COMPARE_DIR=$(BUILD_DIR)/final_netlist_compare tests/netlist_compare/run.sh
+	COMPARE_NETLIST=$(FINAL_DB) COMPARE_DIR=$(FINAL_DIR)/final_netlist_compare tests/netlist_compare/run.sh
 
 # floorplan and pin sides on the routed database; records east, or north in revision B
 RECORD_EDGE ?= east
@@ -243,19 +244,29 @@ final-check-faults: final-floorplan-faults insertion-delay-fault outline-fault t
 .PHONY: revb-checks revb-check-faults revb-signoff-run
 revb-checks: revb-frozen
 	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing idle-power \
-	  BUILD_DIR=$(REVB_DIR) FINAL_DB=$(REVB_DIR)/final.odb OUTLINE_START=$(BUILD_DIR)/scan.odb RECORD_EDGE=north
+	  FINAL_DIR=$(REVB_DIR) RECORD_EDGE=north
 
 revb-check-faults: revb-frozen-faults
-	$(MAKE) --no-print-directory final-floorplan-faults BUILD_DIR=$(REVB_DIR) FINAL_DB=$(REVB_DIR)/final.odb RECORD_EDGE=north
+	$(MAKE) --no-print-directory final-floorplan-faults FINAL_DIR=$(REVB_DIR) RECORD_EDGE=north
 
 revb-signoff-run:
 	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --record
+
+# Each revision's delivered files by a checksum of their content. The database, DEF and netlist carry
+# no date, and the SPEF's date line is left out of its sum.
+.PHONY: release-checksums
+release-checksums: $(BUILD_DIR)/final.gds $(REVB_DIR)/final.gds
+	@for dir in $(BUILD_DIR) $(REVB_DIR); do \
+	  sha256sum $$dir/final.odb $$dir/final.def $$dir/final.v; \
+	  echo "$$(grep -v '^\*DATE' $$dir/final.spef | sha256sum | cut -d' ' -f1)  $$dir/final.spef without its date line"; \
+	done
 
 # The whole sign-off: both revisions rebuilt as needed up to the GDS and their views, the command on
 # each in both modes, then the own checks on each final layout. Every part runs; any failure fails
 # the whole.
 signoff:
 	@$(MAKE) --no-print-directory finish revb views || exit 1; \
+	$(MAKE) --no-print-directory release-checksums || exit 1; \
 	failed=""; passed=0; \
 	run() { echo "== $$1"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=final; then passed=$$((passed + 1)); else failed="$$failed $$1"; fi; \
