@@ -3,7 +3,8 @@ REVB_DIR ?= build/$(DESIGN)_revb
 REVB_SDC_FUNC ?= constraints/$(DESIGN)_revb_func.sdc
 REVB_REPEATER_SPAN ?= 600
 REVB_POINT_MARGIN ?= 0.15
-export REVB_REPEATER_SPAN REVB_POINT_MARGIN
+REVB_DIODE_LENGTH ?= 300
+export REVB_REPEATER_SPAN REVB_POINT_MARGIN REVB_DIODE_LENGTH
 
 .PHONY: revb revb-picture revb-early revb-signoff
 
@@ -11,7 +12,7 @@ revb: $(REVB_DIR)/final.gds
 
 # Revision A's final database is written by its GDS rule, which therefore stands for it here.
 $(REVB_DIR)/revb.hash: $(BUILD_DIR)/final.gds FORCE
-	$(call stamp,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(REVB_SDC_FUNC) $(SDC_FUNC) eco/revb.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(REVB_REPEATER_SPAN) $(REVB_POINT_MARGIN) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(REVB_SDC_FUNC) $(SDC_FUNC) eco/revb.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(REVB_REPEATER_SPAN) $(REVB_POINT_MARGIN) $(REVB_DIODE_LENGTH) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 $(REVB_DIR)/final.gds: $(REVB_DIR)/revb.hash
 	BUILD_DIR=$(REVB_DIR) REVB_START=$(BUILD_DIR) SDC_FUNC=$(REVB_SDC_FUNC) $(OPENROAD) eco/revb.tcl > $(REVB_DIR)/revb.log 2>&1 || { tail -30 $(REVB_DIR)/revb.log; exit 1; }
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \

@@ -1,14 +1,5 @@
 source flow/common.tcl
 
-# The router's checker keeps the design of the last routing for the rest of a session, so the clock
-# wires put back below are checked in a session of their own.
-if {[info exists ::env(REVB_CHECK_BOX)]} {
-  read_physical
-  read_db $::env(REVB_CHECK_DB)
-  drt::check_drc -box $::env(REVB_CHECK_BOX) -output_file $::env(REVB_CHECK_REPORT)
-  exit
-}
-
 # revision A's routed database and parasitics, timed with revision B's constraints
 set start $::env(REVB_START)
 read_physical
@@ -338,9 +329,51 @@ foreach plan $plans {
 }
 lappend stages "$added buffers on the record and credit wires"
 
+# A gate at the end of a long new wire gets an antenna diode beside it before routing, legalized
+# with the other new cells clear of the clock wiring. Left to the antenna repair after routing, such
+# diodes landed beside clock wires, and the nets that the repair routed again pushed them aside.
+set diodes 0
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set long_wire [dbu $::env(REVB_DIODE_LENGTH)]
+foreach net [$block getNets] {
+  if {![regexp {^(record|credit)_north_net_} [$net getName]] && ![string match rec_* [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$length <= $long_wire} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set diode [odb::dbInst_create $block $diode_master record_diode_[incr diodes]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+}
+lappend stages "$diodes antenna diodes at gates on new wires over $::env(REVB_DIODE_LENGTH) um"
+
 # Every cell that was there before and kept its size keeps its place, and the new and resized cells
-# keep at least 1 um off the clock wiring on Metal1 to Metal3, which their pin access would otherwise
-# push aside in detailed routing.
+# keep at least 1 um off the clock wiring on Metal1 to Metal3, which stands as an obstruction in
+# detailed routing and would otherwise block their pins.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
@@ -418,6 +451,73 @@ global_route -end_incremental -congestion_report_file $reports/revb_congestion.r
 estimate_parasitics -global_routing
 lappend stages {*}[interface_lines "global route, estimate" {records credits}]
 
+# Every clock net steps out of detailed routing. Its wires, vias and patches turn into routing
+# obstructions, which the router keeps clear of and never rips up, and its pins are let go so that
+# the router has nothing of it to route. Revision A's wire and the pins come back after routing.
+# Left in routing, a clock net that a new wire crossed was ripped up with it and laid down on
+# another path. The nets of the clk and regclk ports stay in, since the router stops on a port whose
+# net has lost its pins.
+proc clock_boxes {wire} {
+  set boxes {}
+  set iterator [odb::new_dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $::path]} {
+    while {[$iterator getNextShape $::shape]} {
+      set box [$::shape cget -shape]
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getVia]}]
+        set point [$::shape cget -point]
+        foreach part [$via getBoxes] {
+          lappend boxes [list [$part getTechLayer] [expr {[$point getX] + [$part xMin]}] [expr {[$point getY] + [$part yMin]}] \
+            [expr {[$point getX] + [$part xMax]}] [expr {[$point getY] + [$part yMax]}]]
+        }
+      } else {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lassign [lmap i {0 1 2 3} {$wire getData [expr {$index + $i}]}] x1 y1 x2 y2
+      lappend boxes [list [$decoder getLayer] [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+        [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $boxes
+}
+set previous [odb::dbDatabase_create]
+odb::read_db $previous $start/final.odb
+set previous_block [[$previous getChip] getBlock]
+set obstructions {}
+set clock_pins [dict create]
+foreach name [dict keys $clock_wires] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach box [clock_boxes $wire] {
+    lappend obstructions [odb::dbObstruction_create $block {*}$box]
+  }
+  odb::dbWire_destroy $wire
+  $net clearGuides
+  dict set clock_pins $name [$net getITerms]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+}
+set kept [lmap name [dict keys $clock_wires] {expr {[dict exists $clock_pins $name] ? [continue] : $name}}]
+lappend stages "[dict size $clock_pins] clock nets out of detailed routing under [llength $obstructions] obstructions, [join $kept {, }] kept in"
+
 # incremental detailed routing, then antenna repair rounds as in the routing stage
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -450,85 +550,21 @@ proc route_and_repair {stage} {
 }
 lassign [route_and_repair "detailed route"] markers antennas
 
-# The router can still push a clock wire aside where a new wire passes. Such a clock net takes its
-# wiring from revision A back, the nets that its wires then touch lose theirs and are routed again,
-# and the check repeats while it makes progress.
-proc changed_clock_nets {} {
-  set changed {}
-  dict for {name signature} $::clock_wires {
-    if {[wire_signature [[block] findNet $name]] ne $signature} {
-      lappend changed $name
-    }
-  }
-  return $changed
+# clock nets back from revision A
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
-set previous [odb::dbDatabase_create]
-odb::read_db $previous $start/final.odb
-set previous_block [[$previous getChip] getBlock]
-set last {}
-for {set round 1} {$round <= 3} {incr round} {
-  set changed [changed_clock_nets]
-  if {$changed eq {} || $changed eq $last} {
-    break
+dict for {name iterms} $clock_pins {
+  set net [$block findNet $name]
+  foreach iterm $iterms {
+    $iterm connect $net
   }
-  set last $changed
-  set box {}
-  foreach name $changed {
-    set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    set wire [odb::dbWire_create $net]
-    $wire append [[$previous_block findNet $name] getWire]
-    set shapes [odb::new_dbWirePathItr]
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $shape]} {
-        set edge [$shape cget -shape]
-        set corners [list [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]]
-        if {$box ne {}} {
-          set corners [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
-            [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
-        }
-        set box $corners
-      }
-    }
-    odb::delete_dbWirePathItr $shapes
   }
-  write_db $out/revb_check.odb
-  set ::env(REVB_CHECK_DB) $out/revb_check.odb
-  set ::env(REVB_CHECK_BOX) $box
-  set ::env(REVB_CHECK_REPORT) $reports/revb_clock_drc.rpt
-  exec openroad -no_splash -threads $::env(THREADS) -exit eco/revb.tcl > $reports/revb_clock_check.log 2>&1
-  unset ::env(REVB_CHECK_BOX)
-  file delete $out/revb_check.odb
-  set file [open $reports/revb_clock_drc.rpt]
-  set messages [read $file]
-  close $file
-  set others [dict create]
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $messages] {
-    set names [lmap token [regexp -all -inline {net:\S+} $sources] {string map {\\ ""} [string range $token 4 end]}]
-    set restored 0
-    foreach name $names {
-      if {$name in $changed} {
-        set restored 1
-      }
-    }
-    if {!$restored} {
-      continue
-    }
-    foreach name $names {
-      if {$name ni $changed && ![dict exists $clock_wires $name]} {
-        dict set others $name [$block findNet $name]
-      }
-    }
-  }
-  dict for {name net} $others {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  lappend stages "clock round $round: [llength $changed] clock nets restored, [dict size $others] nets in their way routed again"
-  lassign [route_and_repair "clock round $round"] markers antennas
+  [odb::dbWire_create $net] append [[$previous_block findNet $name] getWire]
 }
+
 set placement_errors [capture $reports/revb_check_placement.txt {check_placement -verbose}]
 if {[string trim $placement_errors] ne ""} {
   error "check_placement: [lindex [split [string trim $placement_errors] \n] 0]"
@@ -558,7 +594,9 @@ dict for {name entry} $before {
 lappend stages "cells added [dict get $counts added], resized [dict get $counts resized], moved [dict get $counts moved], removed [dict get $counts removed]"
 
 # the clock nets keep their wiring
-set changed [changed_clock_nets]
+set changed [lmap {name signature} $clock_wires {
+  expr {[wire_signature [$block findNet $name]] eq $signature ? [continue] : $name}
+}]
 lappend stages "[llength $changed] of [dict size $clock_wires] clock nets with changed wiring [join [lrange $changed 0 9] {, }]"
 
 # Metal fill to the kit's density rules, without TopMetal2, as in the finishing stage.
