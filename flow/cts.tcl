@@ -568,6 +568,10 @@ unset_case_analysis $test_pins
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 puts "repair buffers joined fences: [join_fences $areas]"
 detailed_placement
+
+# The cells are not mirrored for wire length here. optimize_mirroring mirrored one or the other of
+# two chained clock delay buffers on the same database depending on the size of the process
+# environment, and every later stage followed.
 estimate_parasitics -placement
 set_case_analysis 0 $test_pins
 lappend stages [timing_line "after hold repair"]
@@ -600,4 +604,4 @@ close $file
 if {[string trim $placement_errors] ne ""} {
   error "check_placement: [lindex [split [string trim $placement_errors] \n] 0]"
 }
-write_db $out/cts_tree.odb
+write_db $out/cts.odb

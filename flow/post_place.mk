@@ -38,10 +38,9 @@ eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb $(SDC_FUNC) FORCE
-	$(call stamp,$(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) flow/cts.tcl flow/mirror.tcl flow/common.tcl flow/wire_rc.tcl,$(CTS_SEGMENT_LENGTH) $(CTS_TAP_SINKS) $(CTS_ENABLE_DELAY) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) flow/cts.tcl flow/common.tcl flow/wire_rc.tcl,$(CTS_SEGMENT_LENGTH) $(CTS_TAP_SINKS) $(CTS_ENABLE_DELAY) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || { tail -30 $(BUILD_DIR)/cts.log; exit 1; }
-	$(OPENROAD) flow/mirror.tcl > $(BUILD_DIR)/mirror.log 2>&1 || { tail -30 $(BUILD_DIR)/mirror.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/cts.txt
 
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb FORCE
