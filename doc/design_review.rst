@@ -7,7 +7,8 @@ and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case are listed. Findings R1 to R8
 come from the first review of the plan, S1 to S5 from a second review of the
 corrected plan, T1 to T3 from the bench and the first placement, and T4 to T6
-from the first whole sign-off, and U1 to U4 from the closure of revision A.
+from the first whole sign-off, U1 to U4 from the closure of revision A, and
+V1 and V2 from the release check of both revisions.
 The rcal specification and the rcal interface include every fix.
 
 .. list-table::
@@ -280,6 +281,32 @@ The rcal specification and the rcal interface include every fix.
      - Every input that the bench's class tasks write reaches the block
        through a process of the bench module.
      - Sign-off ``gatesim``: 88 of 88 runs pass on both netlists.
+   * - V1
+     - high
+     - Revision B did not keep revision A's clock wiring. Where a new record
+       wire crossed a clock wire, the detailed router ripped up both and laid
+       the clock net down on another path, and the antenna repair after
+       routing placed diodes beside clock wires with the same result. In run
+       10 three of the 1,666 clock nets changed shape, and on run 08's
+       database another leaf net of the output stage moved in the first
+       routing round (run 12). Putting revision A's wires back and routing the
+       nets in their way again gave the same detours, and no check compared
+       clock wires.
+     - During the ECO's detailed routing the clock wiring stands as routing
+       obstructions and its pins are let go, and revision A's wires come back
+       afterwards. Gates at the end of new wires over 300 um get antenna
+       diodes before routing.
+     - ``tests/revb_frozen``, item clock wiring, and its fault case
+       ``clock_wire_shifted``. The item fails on release 1.0's databases.
+   * - V2
+     - medium
+     - Two rebuilds of revision A from identical inputs differed from the
+       clock tree stage on. Its last step, ``optimize_mirroring``, mirrored
+       one or the other of two chained delay buffers, depending on the size
+       of the environment of the process, and every later stage followed.
+     - The clock tree stage leaves the cells unmirrored.
+     - Content checksums of each stage's database, compared between two
+       rebuilds in different environments (run 13).
 
 These budgets were recomputed and held: latency (13 of 16 cycles), throughput
 with distinct and shared banks, the read path (about 0.4 ns of slack at the

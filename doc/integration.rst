@@ -8,13 +8,15 @@ macros, and sends one 48-bit record per point to the point-cloud packetizer
 over a credit link. It is one flat hard block on IHP SG13G2, 2,233.44 by
 1,595.16 um, with the pipeline on ``clk`` at 140 MHz and a table register
 port on ``regclk`` at 50 MHz, asynchronous to it. Two revisions are
-delivered. Revision A is built from the RTL. Its pin, clock and port
-figures here were measured on the final database of run 08, and the drop on
-that of run 10, the same flow rebuilt from a clean checkout, which has the
-same floorplan, pins and grid and a port register spread within 7 ps of run
-08's. Revision B is a script on revision
-A's routed database that moves the record and credit pins to the north edge
-and tightens two budgets. The clock tree, macros, power grid and register
+delivered. Revision A is built from the RTL. The delivered database is
+that of run 13, the flow of release 1.1 rebuilt from a clean checkout. It
+has the floorplan, pins, grid and placement of run 08, on whose final
+database the pin, clock and port figures here were measured. From the
+clock tree on it differs from run 08, since the clock tree stage no longer
+mirrors cells, and the drop, the clock means and the port register spread
+given here for run 13 come from its sign-off. Revision B is a script on
+revision A's routed database that moves the record and credit pins to the
+north edge and tightens two budgets. The clock tree, macros, power grid and register
 port logic of revision B are those of revision A, so everything below but the
 record pins and those two budgets holds for both.
 
@@ -100,10 +102,10 @@ just east of 60% of the die width (1,340.06 um), to x = 2,200.42 um, short
 of the core's east end at 2,223.36 um. The ECO places them in the order of
 the registers behind them from west to east, not in bus order, so the SoC
 must take each pin's position from the abstract LEF. In the database of run
-10 the four ``rec_credit`` pins come first, then the four ``rec_valid`` pins,
+13 the four ``rec_credit`` pins come first, then the four ``rec_valid`` pins,
 then the 192 ``rec_data`` pins.
 
-.. list-table:: revision B record pins, run 10
+.. list-table:: revision B record pins, run 13
    :header-rows: 1
    :widths: 34 8 10 22 10 16
 
@@ -188,10 +190,10 @@ The specification's limit is 3% of the supply per rail for the whole chip,
 and the drops of the SoC grid and the block grid add, so the 3% is shared
 between the two levels. Sign-off measured the block's own part at the
 typical corner (1.2 V), fed at the points above, at the block's power in the
-sustained burst of the rcal specification (section Power), 156.55 mW with
-44.27 mW in the macros. This is the block's highest steady current.
+sustained burst of the rcal specification (section Power), 156.59 mW in
+run 13. This is the block's highest steady current.
 
-.. list-table:: static drop per rail, revision A, run 10
+.. list-table:: static drop per rail, revision A, run 13
    :header-rows: 1
    :widths: 16 42 42
 
@@ -199,11 +201,11 @@ sustained burst of the rcal specification (section Power), 156.55 mW with
      - block grid, from the feed points to the cells
      - left to the SoC, from the supply to the feed points
    * - ``VDD``
-     - 0.129% (1.55 mV)
-     - 2.871%
-   * - ``VSS``
      - 0.131% (1.57 mV)
      - 2.869%
+   * - ``VSS``
+     - 0.123% (1.47 mV)
+     - 2.877%
 
 Revision B has the same grid and feed points and adds about 560 buffers on
 the record wires. Its drop, judged by its own sign-off in the same run,
@@ -260,13 +262,17 @@ output pin of the functional ports (718 on ``clk``, 83 on ``regclk``).
      - 0.195
      - 0.191 to 0.199
 
-Revision B keeps this tree. In its sign-off in run 10 the means of ``clk``
-are 2.356, 1.491 and 1.018 ns at the slow, typical and fast corners, and its
-port registers lie within 0.417 ns of the mean at the slow corner.
+In the sign-off of run 13 the means of ``clk`` are 2.372, 1.501 and
+1.025 ns at the slow, typical and fast corners, and the port registers lie
+within 0.452 ns of the mean at the slow corner. Revision B keeps this tree
+wire for wire. Its sign-off in run 13 gives means of 2.375, 1.504 and
+1.026 ns and a spread of 0.449 ns. The slow mean is 3 ps later with the
+same clock wires, most likely from the coupling of the new wires beside
+them, which the extraction counts. That cause was not traced.
 
 The latest port registers are the branch gates' enable registers, which
 sample ``pt_valid`` and are clocked 0.35 ns after the rest by design. At the
-slow corner every port register lies within 0.427 ns of the mean, against
+slow corner of run 08 every port register lies within 0.427 ns of the mean, against
 the 0.5 ns that sign-off allows. The block's own check of the
 specification's 3.0 ns limit (``tests/final_layout``) counts the latest
 arrival at any clock pin, and gave 2.920 ns at the slow corner in run 08.

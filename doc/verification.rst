@@ -232,10 +232,13 @@ cannot run, and each has a fault case that must make it fail.
        moved out of its part of the edge
    * - ``tests/revb_frozen``
      - revision B against revision A: the same flops by name and count, the
-       macros in place, identical supply wires and vias, unchanged
-       register-port cells, every record pin east of 60% of the north edge
+       macros in place, identical supply wires and vias, every clock net
+       wired alike shape for shape (wires, vias and the router's patches),
+       unchanged register-port cells, every record pin east of 60% of the
+       north edge
      - a moved macro, an added flop, a record pin west of 60%, a moved
-       supply stripe, a moved bridge cell, a missing, empty or bare database
+       supply stripe, a clock wire segment one track aside, a moved bridge
+       cell, a missing, empty or bare database
    * - ``flow/check_reset_fanin.tcl``
      - every register in the fan-in of a macro write pin or clock gate
        enable is cleared by the core reset (design review R5 and S3)
@@ -284,8 +287,8 @@ cannot run, and each has a fault case that must make it fail.
 TopMetal2 and idle power checks on the final database of each revision, the
 floorplan check with the records on the north edge for revision B. On a
 routed database the strip density is printed as not judged, because it is a
-target of the first placement, which ``make ci`` checks. In run 10 every own
-check and fault case passed on both revisions (``runs/10_clean_signoff.rst``).
+target of the first placement, which ``make ci`` checks. In run 13 every own
+check and fault case passed on both revisions (``runs/13_release_signoff.rst``).
 
 ``tests/idle_power`` drives the sustained burst of the specification and
 returns each credit in the cycle after its record. Its points and table

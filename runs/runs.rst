@@ -116,3 +116,30 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, DRC 0, LVS clean
      - 846,082
+   * - 12_revb_clock_wires, revision B
+     - 1b6ef72
+     - ECO with the clock wiring held, on run 08's database, whole sign-off
+     - +0.148 (extracted)
+     - 0.00
+     - +0.030 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 847,566
+   * - 13_release_signoff, revision A
+     - 1b6ef72
+     - whole flow from a clean checkout, whole sign-off
+     - +0.099 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 839,782
+   * - 13_release_signoff, revision B (12_revb_clock_wires)
+     - 1b6ef72
+     - ECO on revision A's routed database, whole sign-off
+     - +0.099 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 849,007
