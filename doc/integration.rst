@@ -207,9 +207,9 @@ run 13. This is the block's highest steady current.
      - 0.123% (1.47 mV)
      - 2.877%
 
-Revision B has the same grid and feed points and adds about 560 buffers on
-the record wires. Its drop, judged by its own sign-off in the same run,
-is given in the README.
+Revision B has the same grid and feed points and adds 535 buffers and 268
+antenna diodes on the record and credit wires. Its drop, judged by its own
+sign-off in the same run, is given in the README.
 
 Clocks
 ------
