@@ -49,6 +49,28 @@ module rcal_trace_tb;
     return state;
   endfunction
 
+  // With +rounding the tables and points are shaped so that rounding to nearest changes many records
+  // (see rounding_point and rounding_word). Without it the traffic is that of revisions A and B.
+  reg rounding = 1'b0;
+
+  // The range bin is drawn from bits that the point leaves unused, so that it is spread evenly. One point
+  // in 16 goes to channels 60 to 63 with a range bin of 4 to 10 and a peak of 4064 to 4095, unsaturated,
+  // where the exact rows give a truncated reflectivity of 254 or 255 with peak[3] as its rounding bit.
+  function automatic [47:0] rounding_point(input [47:0] point, input [7:0] spare);
+    reg [47:0] shaped;
+    reg [3:0] bin;
+    shaped = point;
+    bin = spare[3:0];
+    if (spare[7:4] == 4'd0) begin
+      bin = 4'd4 + spare[3:0] % 4'd7;
+      shaped[47:44] = 4'hf;
+      shaped[12:6] = 7'h7f;
+      shaped[0] = 1'b0;
+    end
+    shaped[39:24] = (16'd1 << bin) | (point[39:24] & ((16'd1 << bin) - 16'd1));
+    return shaped;
+  endfunction
+
   // a beat on distinct banks, or on drawn channels whose banks may collide
   function automatic [191:0] beat(input bit distinct);
     reg [191:0] data;
@@ -59,6 +81,8 @@ module rcal_trace_tb;
       low = draw();
       data[48 * lane +: 48] = {high[31:28], distinct ? lane[1:0] : high[27:26], high[25:24], high[23:8], low[31:21],
                                low[20:9], low[0]};
+      if (rounding)
+        data[48 * lane +: 48] = rounding_point(data[48 * lane +: 48], high[7:0]);
     end
     return data;
   endfunction
@@ -129,6 +153,32 @@ module rcal_trace_tb;
   integer length;
   string file;
 
+  // The reflectivity is ((intensity term * range term) << 2k) >> 24, its rounding bit is bit 23 - 2k of
+  // the product. In channels 60 to 63 the gain is 1024 without slope, so the intensity term is the
+  // intensity, and rows 4 to 10 hold a range term of exactly 2^(20 - 2k) (overlap 1024 and falloff
+  // 2^(20 - 2k), or both 2048 in row 4). The truncated reflectivity there is intensity / 16, and intensity[3]
+  // is the rounding bit. Elsewhere rows 4 to 11 hold an overlap of 1024 to 2047 and a falloff of F to
+  // 2F - 1, F = 2^(18 - 2k) down to 1, so that the range term is at least F and below 4F and the
+  // truncated result spreads below 255 for most intensity terms. Rows 0 to 3 keep their drawn words,
+  // with which the truncated result cannot exceed 16 * 4^k, and so do rows 12 to 15, which have no
+  // rounding bit.
+  function automatic [47:0] rounding_word(input [47:0] value, input integer table_index, input [7:0] address);
+    reg [3:0] bin;
+    reg [11:0] falloff;
+    bin = address[3:0];
+    if (table_index == 0)
+      return address[7:4] == 4'hf ? {value[47:24], 12'd1024, 12'd0} : value;
+    if (address[7:4] == 4'hf && bin == 4'd4)
+      return {4{12'd2048}};
+    if (address[7:4] == 4'hf && bin >= 4'd5 && bin <= 4'd10)
+      return {12'd1024, 12'd1024, {2{12'd1 << (20 - 2 * bin)}}};
+    if (bin < 4'd4 || bin > 4'd11)
+      return value;
+    falloff = bin <= 4'd9 ? 12'd1 << (18 - 2 * bin) : 12'd1;
+    return {12'h400 | (value[47:36] & 12'h3ff), 12'h400 | (value[35:24] & 12'h3ff), falloff | (value[23:12] & (falloff - 12'd1)),
+            falloff | (value[11:0] & (falloff - 12'd1))};
+  endfunction
+
   task automatic fill(input integer bank, input integer table_index, input integer set);
     reg [47:0] value;
     reg [31:0] high;
@@ -138,6 +188,8 @@ module rcal_trace_tb;
       high = draw();
       low = draw();
       value = {high[15:0], low};
+      if (rounding)
+        value = rounding_word(value, table_index, word[7:0]);
       case ({bank[1:0], table_index[0], set[0]})
         4'b0000: `MEMORY(0, saturation, 0)[word] = value;
         4'b0001: `MEMORY(0, saturation, 1)[word] = value;
@@ -169,6 +221,7 @@ module rcal_trace_tb;
       $finish;
     end
     trace = $fopen(file, "w");
+    rounding = $test$plusargs("rounding");
 
     // the same drawn table words in both
     for (int bank = 0; bank < 4; bank++)

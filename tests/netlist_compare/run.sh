@@ -21,8 +21,13 @@ source "$root/tests/kit_models.sh"
 mkdir -p "$out"
 kit_models "$out" || fail "the cell models cannot be used"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-rtl=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || fail "design.json cannot be read"
+design=${COMPARE_DESIGN:-design.json}
+
+# against a baseline, the traffic is shaped so that rounding changes records
+traffic=""
+[ -n "${COMPARE_BASELINE:-}" ] && traffic=+rounding
+rtl=$(cd "$root" && python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
+  || fail "$design cannot be read"
 
 # a database's netlist is written without fill; a Verilog netlist is taken as it is
 case "$netlist" in
@@ -49,14 +54,14 @@ esac
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $rtl tests/netlist_compare/rcal_trace_tb.sv \
   --Mdir "$out/rtl" -o rtl_trace) > "$out/rtl_build.log" 2>&1 || { tail -20 "$out/rtl_build.log"; fail "the RTL did not build"; }
-"$out/rtl/rtl_trace" +cycles=$cycles +trace="$out/rtl.trace" > "$out/rtl.log" 2>&1
+"$out/rtl/rtl_trace" +cycles=$cycles +trace="$out/rtl.trace" $traffic > "$out/rtl.log" 2>&1
 grep -q '^TRACE DONE' "$out/rtl.log" || { tail -10 "$out/rtl.log"; fail "the RTL run did not complete"; }
 
 # the netlist in Icarus, whose kit flop models get a clock-to-output delay (tests/kit_models.sh)
 iverilog -g2012 -DFUNCTIONAL -DNETLIST -s rcal_trace_tb -o "$out/netlist.vvp" \
   "$root/tests/netlist_compare/rcal_trace_tb.sv" "$netlist_file" "${models[@]}" > "$out/netlist_build.log" 2>&1 \
   || { grep -v 'ifnone with an edge-sensitive path' "$out/netlist_build.log" | tail -20; fail "the netlist did not compile"; }
-vvp -n "$out/netlist.vvp" +cycles=$cycles +trace="$out/netlist.trace" > "$out/netlist_run.log" 2>&1
+vvp -n "$out/netlist.vvp" +cycles=$cycles +trace="$out/netlist.trace" $traffic > "$out/netlist_run.log" 2>&1
 grep -q '^TRACE DONE' "$out/netlist_run.log" || { tail -10 "$out/netlist_run.log"; fail "the netlist run did not complete"; }
 
 grep '^TRACE DONE' "$out/rtl.log"
@@ -67,5 +72,28 @@ records=$(sed -n 's/^TRACE DONE [0-9]* cycles, \([0-9]*\) records.*/\1/p' "$out/
 if ! cmp -s "$out/rtl.trace" "$out/netlist.trace"; then
   first=$(diff "$out/rtl.trace" "$out/netlist.trace" | head -3)
   fail "the netlist differs from the RTL, first at: $first"
+fi
+
+# Where a baseline design is named, its RTL runs the same traffic, and the records that differ from it
+# must include reflectivities changed by rounding and records clipped only by rounding.
+baseline=${COMPARE_BASELINE:-}
+if [ -n "$baseline" ]; then
+  baseline_rtl=$(cd "$root" && python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$baseline") \
+    || fail "$baseline cannot be read"
+  (cd "$root" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rcal_trace_tb \
+    +define+FUNCTIONAL "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $baseline_rtl tests/netlist_compare/rcal_trace_tb.sv \
+    --Mdir "$out/baseline" -o baseline_trace) > "$out/baseline_build.log" 2>&1 \
+    || { tail -20 "$out/baseline_build.log"; fail "the baseline RTL did not build"; }
+  "$out/baseline/baseline_trace" +cycles=$cycles +trace="$out/baseline.trace" $traffic > "$out/baseline.log" 2>&1
+  grep -q '^TRACE DONE' "$out/baseline.log" || { tail -10 "$out/baseline.log"; fail "the baseline run did not complete"; }
+  counts=$(python3 "$root/tests/netlist_compare/record_changes.py" "$out/baseline.trace" "$out/rtl.trace") \
+    || fail "the traces cannot be compared with the baseline: $counts"
+  read -r changed clipped other <<< "$counts"
+  echo "against $baseline: $changed records with another reflectivity, $clipped clipped only by rounding, $other other fields changed"
+  [ "$other" -eq 0 ] || fail "$other records differ from the baseline outside reflectivity and clipped"
+  [ "$changed" -gt 0 ] || fail "no record differs from the baseline"
+  [ "$clipped" -gt 0 ] || fail "no record is clipped only by rounding"
 fi
 echo "COMPARE PASS: $cycles cycles, $records records, equal traces"
