@@ -228,7 +228,56 @@ diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
        // readback of the shadow set while lookups hit its bank in every cycle
        for (int bank = 0; bank < 4; bank++) begin
          int channel;
-@@ -1754,6 +1871,21 @@
+@@ -1545,6 +1662,48 @@
+         drain();
+       end
+ 
++      // Table writes and lookups are free to meet, so shadow words written while lookups hit their bank in every
++      // cycle must read back as written. Each half of the new words differs from the half that it replaces.
++      for (int bank = 0; bank < 4; bank++) begin
++        int channel;
++        real burst_end;
++        real write_done;
++        word_t saturation_old;
++        word_t range_old;
++        word_t saturation;
++        word_t range_entry;
++        burst = new_burst();
++        for (int beat = 0; beat < 200; beat++)
++          offer(beat == 0 ? 4 : 0, 4'hf, distinct_beat(), burst);
++        channel = channels_of_bank[bank][$urandom_range(3, 0)];
++        saturation_old = table_value[0][SATURATION_TABLE][bank][word_address(6'(channel), 4'(width_bins[bank % 2]))];
++        range_old = table_value[0][RANGE_TABLE][bank][word_address(6'(channel), 4'(range_bins[bank % 2]))];
++        do
++          saturation = random_saturation(0);
++        while (saturation[31:0] === saturation_old[31:0] || saturation[47:32] === saturation_old[47:32]);
++        do
++          range_entry = random_range(range_bins[bank % 2]);
++        while (range_entry[31:0] === range_old[31:0] || range_entry[47:32] === range_old[47:32]);
++        fork
++          begin
++            wait_source();
++            burst_end = $realtime;
++          end
++          begin
++            repeat (20) @(posedge clk);
++            write_table(SATURATION_TABLE, channel, width_bins[bank % 2], saturation);
++            write_table(RANGE_TABLE, channel, range_bins[bank % 2], range_entry);
++            write_done = $realtime;
++          end
++        join
++        if (write_done > burst_end)
++          fail($sformatf("bench: table writes to bank %0d finished at %0.1f ns, after the lookups ended at %0.1f ns",
++                         bank, write_done, burst_end));
++        drain();
++        check_table(SATURATION_TABLE, channel, width_bins[bank % 2]);
++        check_table(RANGE_TABLE, channel, range_bins[bank % 2]);
++      end
++
+       // readback while a burst with gaps and conflicts runs
+       burst = new_burst();
+       for (int beat = 0; beat < 300; beat++)
+@@ -1754,6 +1913,21 @@
          complete_swap();
          settle_credits();
        end
@@ -250,7 +299,7 @@ diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
        set_quiet(8);
      endtask
  
-@@ -2194,6 +2326,12 @@
+@@ -2194,6 +2368,31 @@
          drain();
        end
  
@@ -260,10 +309,29 @@ diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
 +      recover_clk_reset();
 +      check_reset_values("after rst_n with set 1 active");
 +
++      // A burst offered through rst_n with set 1 active. The domain leaves reset with set 0 active and no swap
++      // armed, so every beat uses set 0 and STATUS reads zero while pt_valid is still high.
++      begin
++        int burst;
++        swap_to(1);
++        burst = new_burst();
++        for (int beat = 0; beat < 100; beat++)
++          offer(beat == 0 ? 2 : 0, 4'hf, distinct_beat(), burst, 0);
++        wait (pt_valid == 1'b1);
++        #1.3;
++        pulse_clk_reset(RST_MIN_NS);
++        wait_clk_ready();
++        expect_register(STATUS_ADDRESS, 32'h00000007, 32'h00000000, "STATUS in a burst offered through rst_n with set 1 active");
++        if (source_queue.size() == 0 && !source_busy)
++          fail("bench: the burst offered through rst_n ended before STATUS was read");
++        wait_source();
++        drain();
++      end
++
        // rst_n over every regclk cycle of a transfer
        credit_delay_max = 2;
        sweep_resets(1'b1);
-@@ -2569,6 +2707,260 @@
+@@ -2569,6 +2768,260 @@
        settle_credits();
      endtask
  
@@ -524,7 +592,7 @@ diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
    endclass
  
    // test selection
-@@ -2592,6 +2984,7 @@
+@@ -2592,6 +3045,7 @@
        "reset_start": bench::test_reset_start();
        "idle": bench::test_idle();
        "mixed": bench::test_mixed();
