@@ -117,6 +117,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.hash
 
 include flow/post_place.mk
 include eco/revb.mk
+include eco/revc.mk
 
 PICTURE ?= runs/$(DESIGN)_place.png
 PICTURE_WIDTH ?= 560
@@ -255,25 +256,28 @@ revb-signoff-run:
 # Each revision's delivered files by a checksum of their content. The database, DEF and netlist carry
 # no date, and the SPEF's date line is left out of its sum.
 .PHONY: release-checksums
-release-checksums: $(BUILD_DIR)/final.gds $(REVB_DIR)/final.gds
-	@for dir in $(BUILD_DIR) $(REVB_DIR); do \
+release-checksums: $(BUILD_DIR)/final.gds $(REVB_DIR)/final.gds $(REVC_DIR)/final.gds
+	@for dir in $(BUILD_DIR) $(REVB_DIR) $(REVC_DIR); do \
 	  sha256sum $$dir/final.odb $$dir/final.def $$dir/final.v; \
 	  echo "$$(grep -v '^\*DATE' $$dir/final.spef | sha256sum | cut -d' ' -f1)  $$dir/final.spef without its date line"; \
 	done
 
-# The whole sign-off: both revisions rebuilt as needed up to the GDS and their views, the command on
-# each in both modes, then the own checks on each final layout. Every part runs; any failure fails
-# the whole.
+# The whole sign-off: the three revisions rebuilt as needed up to the GDS and their views, the command
+# on each in both modes, then the own checks on each final layout. Every part runs; any failure fails
+# the whole. The parts run one after the other, since parallel makes would race on the stage hashes.
 signoff:
-	@$(MAKE) --no-print-directory finish revb views || exit 1; \
+	@$(MAKE) --no-print-directory finish revb revc views || exit 1; \
 	$(MAKE) --no-print-directory release-checksums || exit 1; \
 	failed=""; passed=0; \
 	run() { echo "== $$1"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=final; then passed=$$((passed + 1)); else failed="$$failed $$1"; fi; \
 	  echo "== $$1: $$(( $$(date +%s) - start )) s"; }; \
-	run signoff-run; \
-	run revb-signoff-run; \
-	for part in own-checks own-check-faults final-checks final-check-faults revb-checks revb-check-faults; do run $$part; done; \
+	for part in signoff-run revb-signoff-run revc-signoff-run; do \
+	  run $$part; \
+	done; \
+	for part in own-checks own-check-faults final-checks final-check-faults revb-checks revb-check-faults revc-checks revc-check-faults; do \
+	  run $$part; \
+	done; \
 	count=$$(echo $$failed | wc -w); \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; fi; \
 	echo "signoff: $$passed passed, $$count failed"; \
@@ -283,6 +287,21 @@ signoff:
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
 
+# The release bars of the three levels, once make signoff has recorded each, side by side.
+RELEASE_THREADS ?= 4
+.PHONY: signoff-release
+signoff-release:
+	@mkdir -p build/signoff; \
+	pids=""; \
+	for name in $(DESIGN) $(DESIGN)_revb $(DESIGN)_revc; do \
+	  signoff run signoff/$$name.toml --release -j $(RELEASE_THREADS) --out build/signoff/$$name.release \
+	    > build/signoff/$$name.release.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for name in $(DESIGN) $(DESIGN)_revb $(DESIGN)_revc; do echo "$$name: $$(tail -1 build/signoff/$$name.release.log)"; done; \
+	[ $$failed -eq 0 ]
+
 # Each part runs even when another has failed, except those that need the global placement; any
 # failure fails the whole.
 ci:
@@ -291,10 +310,12 @@ ci:
 	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=global_place; then passed=$$((passed + 1)); else failed="$$failed $$1"; fi; \
 	  echo "== $$1: $$(( $$(date +%s) - start )) s"; }; \
 	run function; \
+	run revc-function; \
+	run revc-netlist-compare; \
 	run global-place; \
 	case "$$failed" in \
-	  *global-place*) failed="$$failed early revb-early check-floorplan check-floorplan-faults own-checks own-check-faults";; \
-	  *) run early; run revb-early; run check-floorplan; run check-floorplan-faults; run own-checks; run own-check-faults;; \
+	  *global-place*) failed="$$failed early revb-early revc-early check-floorplan check-floorplan-faults own-checks own-check-faults";; \
+	  *) run early; run revb-early; run revc-early; run check-floorplan; run check-floorplan-faults; run own-checks; run own-check-faults;; \
 	esac; \
 	count=$$(echo $$failed | wc -w); \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; fi; \

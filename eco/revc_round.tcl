@@ -24,12 +24,13 @@ close $constraints
 
 # The rounding bit comes from the product register early in the cycle and is mapped for area
 # against the clock period. The truncated result arrives late, so the logic after it is mapped for
-# the least delay that ABC finds.
+# the least delay that ABC finds, without area recovery: four gates from the truncated result to
+# each output, where the script of the synthesis stage gave six.
 select -set round_bit w:round_bit %ci*
 abc -liberty $cell_lib {*}$dont_use_args -constr $out/round_abc.constr -D $::env(CLOCK_PERIOD_PS) \
   -script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}" @round_bit
 abc -liberty $cell_lib {*}$dont_use_args -constr $out/round_abc.constr -D $::env(REVC_ROUND_DELAY_PS) \
-  -script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
+  -script "+strash;dch,-f;map,{D};topo"
 opt_clean -purge
 
 tee -o $out/round_check.txt check

@@ -1,5 +1,5 @@
 # hand-off views of each revision, from its final database
-REVISIONS ?= rcal rcal_revb
+REVISIONS ?= rcal rcal_revb rcal_revc
 VIEW_ROOT ?= build
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
@@ -21,6 +21,8 @@ VIEW_SDC_rcal_func ?= constraints/rcal_func.sdc
 VIEW_SDC_rcal_shift ?= constraints/rcal_shift.sdc
 VIEW_SDC_rcal_revb_func ?= constraints/rcal_revb_func.sdc
 VIEW_SDC_rcal_revb_shift ?= constraints/rcal_shift.sdc
+VIEW_SDC_rcal_revc_func ?= constraints/rcal_revb_func.sdc
+VIEW_SDC_rcal_revc_shift ?= constraints/rcal_shift.sdc
 
 # a mode's SDC can source another, so every SDC counts towards the views that read one
 VIEW_SDC_FILES ?= $(wildcard constraints/*.sdc)
