@@ -7,8 +7,9 @@ and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case are listed. Findings R1 to R8
 come from the first review of the plan, S1 to S5 from a second review of the
 corrected plan, T1 to T3 from the bench and the first placement, and T4 to T6
-from the first whole sign-off, U1 to U4 from the closure of revision A, and
-V1 and V2 from the release check of both revisions.
+from the first whole sign-off, U1 to U4 from the closure of revision A,
+V1 and V2 from the release check of both revisions, and C1 to C5 from the
+review of the revision C plan, which row C0 states.
 The rcal specification and the rcal interface include every fix.
 
 .. list-table::
@@ -307,6 +308,64 @@ The rcal specification and the rcal interface include every fix.
      - The clock tree stage leaves the cells unmirrored.
      - Content checksums of each stage's database, compared between two
        rebuilds in different environments (run 13).
+   * - C0
+     - high
+     - Revisions A and B truncate the reflectivity, ``q = (product << 2k) >>
+       24``, which lowers it by half an LSB on average, 5% of the reading
+       of a dark target near 10.
+     - Revision C rounds half up, ``q = ((product << 2k) + 2^23) >> 24`` at
+       full width, and clips a truncated 255 that rounds up. The rounding
+       bit is added to the truncated result in ``rcal_round``, a patch to a
+       copy of the RTL, and an ECO script adds its cells to revision B's
+       routed database.
+     - Bench ``test=rounding`` on the patched copy, sign-off ``equiv``
+       against the patched RTL, ``tests/netlist_compare`` against the
+       truncating RTL (run 14). Setup into the record registers is missed
+       by 0.901 ns and stands pending.
+   * - C1
+     - high
+     - The first change proposed, ``intensity = max(recovered, peak)`` for a
+       saturated point, removes saturation recovery. A clipped peak sits at
+       the 12-bit full scale, 4095, so every saturated point would read
+       4095.
+     - The change was replaced by rounding to nearest, which holds for every
+       point.
+     - Bench ``test=rounding``: for each range bin, products with the
+       rounding bit 0 and 1, a truncated 255 that rounds up, a product of 0
+       and the largest product.
+   * - C2
+     - high
+     - Selecting revision C inside the frozen RTL, bench and synthesis
+       script changes the text from which revisions A and B are built.
+     - The change is a patch in ``eco/`` that make applies to a copy,
+       ``design_revc.json`` names the copy, and C's settings stay on C's own
+       recipe lines.
+     - A clean checkout rebuilt A's and B's databases to release 1.1's
+       checksums (run 14). The clean-checkout ``make signoff`` of all three
+       revisions has not been run.
+   * - C3
+     - medium
+     - Read "at the slow corner unless named", the targets would put clock
+       pin slew, IR drop and idle power at the slow corner, where revision
+       B does not measure them.
+     - Each target is judged at the corner at which revision B measures
+       it.
+     - Sign-off ``clocks``, ``power`` and ``ir``, ``tests/idle_power``.
+   * - C4
+     - medium
+     - Sign-off's mutant draw is fixed by the text of each expression and
+       may hold none of the changed lines.
+     - The draw in CI stands as drawn. Further seeded draws run outside CI
+       until the changed lines are drawn, and both arms of each new select
+       are covered.
+     - Run record 14: seeds, mutants on the changed lines and verdicts.
+   * - C5
+     - medium
+     - Sign-off's ``eco_cells`` leaves antenna diodes out, so an ECO could
+       pass sign-off above its own 1,500-cell budget.
+     - The ECO stage and ``tests/revc_frozen`` count diodes in and fail
+       above 1,500.
+     - ``tests/revc_frozen``, item ECO size, and its fault case.
 
 These budgets were recomputed and held: latency (13 of 16 cycles), throughput
 with distinct and shared banks, the read path (about 0.4 ns of slack at the

@@ -137,6 +137,19 @@ then the 192 ``rec_data`` pins.
 Every other pin of revision B, and every supply pin, has the place, size and
 layer of revision A, as measured on the same database.
 
+Revision C
+~~~~~~~~~~
+
+Revision C has the pins of revision B, each of the same place, size and layer,
+and its abstract LEF differs from revision B's only inside the block. What
+changes is the content of two record fields: a record whose rounding bit is
+set carries a reflectivity one higher than in revision B, or 255 with
+``clipped`` set where revision B gave a truncated 255 without it. The rcal
+interface, section Calibration, gives the rule. The packetizer needs no
+change, but a consumer that counts clipped records sees a few more of them,
+and the mean reflectivity rises by about half an LSB in range bins 0 to 11. Timing views, supply hook-up, feed points and scan are those of
+revision B, with revision C's own views in ``build/rcal_revc/views``.
+
 Supply
 ------
 
@@ -397,8 +410,9 @@ Timing views
 ------------
 
 ``make views`` writes the hand-off views of each revision from its final
-database into ``build/rcal/views`` and ``build/rcal_revb/views``, with file
-names that begin with ``rcal`` or ``rcal_revb``. Each Liberty model is
+database into ``build/rcal/views``, ``build/rcal_revb/views`` and
+``build/rcal_revc/views``, with file names that begin with ``rcal``,
+``rcal_revb`` or ``rcal_revc``. Each Liberty model is
 written in a session of its own with that corner's libraries alone, because
 with several corners loaded the fast model takes the slow clock-to-output.
 

@@ -314,6 +314,19 @@ Output
    ``q = (product << 2k) >> 24``, taken at full width (up to 34 bits). ``reflectivity`` is ``q`` where ``q`` is
    at most 255, and 255 with ``clipped`` set otherwise.
 
+Output in revision C
+   Revision C rounds half up: ``q = ((product << 2k) + 2^23) >> 24``, taken
+   at full width. ``reflectivity`` and ``clipped`` follow from ``q`` as
+   above, so a record whose truncated ``q`` is 255 and whose rounding bit is
+   set is clipped. The rounding bit is bit 23 of ``product << 2k``, that is
+   bit ``23 - 2k`` of ``product`` for ``k`` up to 11. For ``k`` of 12 or
+   more it lies below the product and nothing changes.
+
+A record of revision C differs from the same record of revisions A and B
+only where its rounding bit is set. Its ``reflectivity`` is then one higher,
+or 255 with ``clipped`` set where the truncated value was 255. Every other
+field, the latency and the order of records are the same in all revisions.
+
 The falloff of a bin is stored on its own scale 4^-k, and the output shift by
 ``2k`` restores it, so every bin keeps 12 bits of precision over the 16
 octaves of range. A table that stores ``falloff_low = C`` and

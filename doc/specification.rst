@@ -12,7 +12,8 @@ point to the point-cloud packetizer. It idles between bursts.
 The block is one flat level on IHP SG13G2 with 16 SRAM macros and about
 56,500 standard cells as placed, clocked at 140 MHz. Revision A is built from
 the RTL. Revision B is an ECO on revision A's routed database that moves the
-record interface to the north edge. The ports, word formats, arithmetic and
+record interface to the north edge, and revision C an ECO on revision B's
+that rounds the reflectivity to nearest. The ports, word formats, arithmetic and
 registers are specified in the rcal interface, which this specification does
 not repeat.
 
@@ -873,6 +874,34 @@ table and the ECO's size targets. Its two tighter budgets,
 3.23 ns at the point input and 3.37 ns at the record output, are met by the
 structure of revision A, whose record registers sit in the north half of the
 east strip, within about 800 um of the north edge.
+
+Revision C
+----------
+
+Revision C is revision B with the reflectivity rounded to nearest, half up,
+where revisions A and B truncate. Truncation lowers the reflectivity by half
+an LSB on average, which is 5% of the reading of a dark target near 10. The
+rule is given in the rcal interface, section Calibration, Output in revision
+C. Ports, latency, throughput, the register map and the table formats are
+those of revision B.
+
+The rounding bit is added to the truncated result, not to the product. At
+``k`` = 0 the constant 2^23 lands on bit 23 of the 28-bit
+``stage12_product``, and a product near its largest value would wrap to a
+small one. After the shift the sum has the width of the result, and a
+truncated 255 that rounds up becomes a clip. The new logic, ``rcal_round``,
+sits between the truncated result and the record register of each lane. It
+reads the product register, the bin register and the truncated result, and
+it holds no register, so revision C has the registers of revision A by name.
+
+The RTL of revisions A and B stays as it is. The change is a patch to a copy
+of the RTL and bench, and revision C is synthesized from that copy. An ECO
+script adds the rounding cells of each lane to revision B's routed database,
+beside the lane's record register in the east strip, without adding a flop.
+The clock tree wire for wire, the macros, the power grid, the register port
+logic and every pin stay as in revision B. The layout is proved equivalent
+to the patched RTL and signed off under ``rcal_revc`` with revision B's
+limits. The ECO changes at most 1,500 cells, antenna diodes included.
 
 Integration notes
 -----------------

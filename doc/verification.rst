@@ -156,6 +156,105 @@ each swap. It survived while the interface left that length open, and
 ``test=swap`` has caught it since the interface gave the edges and
 ``swap_ready_timing`` checks them.
 
+Revision C
+----------
+
+Revision C's bench is the bench of revisions A and B with a patch,
+``eco/revc_bench.patch``, which make applies to a copy together with the
+patch of the RTL. In the copy the model computes ``q = ((product << 2k) +
+2^23) >> 24`` at full width for every record, and a twelfth run,
+``test=rounding``, reaches each case of the rounding rule on every lane and
+bank and under every condition of the pipeline. Its cases are, for each ``k``
+from 0 to 15, a product whose rounding bit is 0 and, for ``k`` up to 11, one
+whose rounding bit is 1, a truncated 255 that rounds up for ``k`` from 2 to
+11, a product of 0, and the largest product, 16,376 squared, at ``k`` of 0, 1
+and 2. At ``k`` of 0 the largest product plus 2^23 overflows 28 bits, which
+checks that the sum is formed at full width. The rounding bit is always 0
+for ``k`` of 12 or more, and no truncated 255 exists at ``k`` of 0 or 1,
+where ``q`` is at most 15 and 63. The conditions are distinct banks, shared
+banks, full throughput, a credit stall, and a set swap to each set. The run
+finds each point's peak by bisection on the model's product, counts every
+record by the case and conditions it met, and fails unless all 4,032
+combinations of case, condition, lane and bank are reached. Every record is
+checked bit for bit against the model, as in every other run.
+
+``signoff run signoff/rcal_revc.toml --only
+lock,design,bench,coverage,mutants -j 4`` on commit 2eeba14 passes: 12 of 12
+runs, 4.00 points per cycle and 13 cycles of latency in ``test=workload``,
+100% of lines and 98.9% of branches, both arms of the new selects in
+``rcal_round`` and of the changed select in ``rcal_output``, 28 of 30 mutants
+and 19 of 20 of control logic. Its three survivors are those of revisions A
+and B, listed below. The draw holds one mutant on a changed line, an
+inverted bit of ``range_bin`` in the rounding shift, which ``test=rounding``
+catches.
+
+The draw is fixed by the text of the RTL, so further draws were run outside
+CI with ``--only mutants --seed N`` for seeds 1 to 5. They held six more
+mutants on changed lines, and every one was caught: the AND of the truncated
+result stuck at 0 and at 1, the truncated clip inverted, a reflectivity bit
+stuck at 0, a constant of the rounding shift inverted, and a bit inverted in
+the OR of the high bits of the shifted product. Run record 14 lists the
+seeds and verdicts.
+
+The seeded draws also left survivors in logic that revision C does not
+change, and the patch gives the bench checks for those that an output can
+show. ``test=credits`` returns one and then two credits to a full count and
+requires exactly ``CREDITS`` records from the held beats. ``test=swap`` sets
+``QUIET`` to 250 and arms swaps after 300 and 430 idle cycles.
+``test=registers`` reads ``TEMP_REF`` and ``QUIET`` with set 1 active, and
+writes shadow words of every bank while lookups hit each bank in every cycle,
+then reads them back. ``test=reset_clk`` resets the ``clk`` domain with set 1
+active and a burst offered through the reset, and requires set 0 in
+``STATUS`` and in every record after it. Seed 4's survivor, the active set
+never reset, is caught by the last check. Seed 5's survivor, the bank enable
+of the table writer held through a lookup grant
+(``rcal_table_writer.sv`` line 147), survives. The macro enable is formed in
+the table bank from the select and write lines, so the write still reaches
+the shadow macro in its first cycle and the mutant only writes the same word
+again. Its port traces in ``test=registers``, ``test=swap``,
+``test=reset_clk`` and ``test=reset_reg`` equal those of the design. The
+write check while lookups run has not yet been seen to fail on a planted
+fault.
+
+Own checks of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/revc_frozen`` compares revision C's final database with revision
+B's. It checks the same flops by name, the macros in place, identical supply
+wires and vias, every clock net wired alike shape for shape with the same
+pins, unchanged register-port cells, and every pin shape. It then lists
+each cell that the ECO added, resized, moved or removed. A change inside the
+fan-in of the four lanes' record registers' reflectivity and clipped bits is
+the change of function. Outside it, only an antenna diode or a repair buffer
+is allowed. A repair buffer must take its input from that fan-in and leave
+every older pin it drives with the same source. An older cell outside the
+fan-in that now reads another source fails the check. The ECO's cells are
+counted with the antenna diodes, against 1,500. Its fault cases include a
+renamed and an added flop, a moved macro, a shifted supply stripe and clock
+wire, a moved bridge cell and pin, a resized, removed or rewired cell outside
+the fan-in, a buffer on an unrelated net, diodes that carry the count over
+its limit, and a missing, empty, unreadable or bare database.
+
+``tests/netlist_compare`` runs revision C's final netlist against its RTL
+with ``+rounding``, a traffic in which a range bin is drawn for every point
+and channels 60 to 63 carry a unit gain and range terms of 2^(20 - 2k), so
+that the rounding bit is often set and some truncated results are 255. The
+truncating RTL of revisions A and B runs the same traffic, and the check
+fails unless some records gain one in reflectivity and some are clipped only
+by rounding, with no other field changed. On revision C's synthesized
+netlist 1,077 of 4,252 records differ in reflectivity and 59 are clipped
+only by rounding. The default traffic of revisions A and B is unchanged.
+
+Revision C's final layout also gets the floorplan check with the records on
+the north edge, the insertion delay, outline, TopMetal2 and idle power
+checks and a shift through every scan chain, and its synthesized netlist
+the four-state reset simulation. On a final netlist, revision A's as well,
+that simulation reports ``scan_out`` unknown after reset, because the scan
+chains end on flops that no reset clears, so it is judged on the
+synthesized netlist. On run 14's database every one of these checks passed,
+and ``tests/netlist_compare`` of the final netlist gave the same 1,077 and
+59 records as the synthesized one.
+
 Gate-level simulation
 ---------------------
 

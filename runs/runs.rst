@@ -143,3 +143,12 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, DRC 0, LVS clean
      - 849,007
+   * - 14_revc_eco, revision C
+     - 1b6ef72 and the patch of revision C
+     - ECO on run 13's revision B, whole sign-off
+     - -0.901 (extracted)
+     - -3.29
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 851,438
