@@ -897,11 +897,11 @@ it holds no register, so revision C has the registers of revision A by name.
 The RTL of revisions A and B stays as it is. The change is a patch to a copy
 of the RTL and bench, and revision C is synthesized from that copy. An ECO
 script adds the rounding cells of each lane to revision B's routed database,
-beside the lane's record register in the east strip, without adding a flop.
+in the east strip beside the lane's output stage, without adding a flop.
 The clock tree wire for wire, the macros, the power grid, the register port
 logic and every pin stay as in revision B. The layout is proved equivalent
-to the patched RTL and signed off under ``rcal_revc`` with revision B's
-limits. The ECO changes at most 1,500 cells, antenna diodes included.
+to the patched RTL and judged under ``rcal_revc`` with revision B's limits.
+The ECO changes at most 1,500 cells, antenna diodes included.
 
 Integration notes
 -----------------

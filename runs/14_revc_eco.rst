@@ -213,8 +213,10 @@ the path is unchanged, and the four rounding gates and a buffer take
      - 0, clean, 0
 
 The command gave ``SIGNOFF FAIL`` with 28 checks passed and ``slack``,
-``electrical`` and ``record`` failed. The first two stand in
-``signoff/pending``. The third asked for a ``--record`` run, which was made.
+``electrical`` and ``record`` failed. The first two now stand in
+``signoff/pending``, and the third asked for a ``--record`` run. That run
+gave ``SIGNOFF OPEN`` with the same 28 checks passed and ``slack`` and
+``electrical`` open, and its row is in ``runs/signoff.csv``.
 The fanout misses come from the buffers between the register outputs and
 the new gates: where an output of ``stage12_range_bin`` already drove 8
 pins, its buffer became a ninth. Moving one older load, such as the scan
