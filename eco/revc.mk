@@ -49,33 +49,50 @@ REVC_SDC_FUNC ?= constraints/$(DESIGN)_revb_func.sdc
 REVC_WINDOW ?= 60
 REVC_DIODE_LENGTH ?= 300
 REVC_CELL_LIMIT ?= 1500
-REVC_SETUP_MARGIN ?= 0.5
+# The estimates read the unchanged logic ahead of the record registers about a nanosecond faster
+# than its extraction does, so the first stage's repair aims well above zero.
+REVC_SETUP_MARGIN ?= 1.5
 # Revision B's record wires fill the east strip. With the routing stage's adjustments the global router
-# sent the new nets 800 um west and back (0.4 pF each), so the ECO's few hundred nets get more of
-# each layer's capacity.
-REVC_ROUTE_ADJUST_METAL2 ?= 0.3
-REVC_ROUTE_ADJUST_METAL3 ?= 0.2
+# sent the new nets 800 um west and back (0.4 pF each), so the ECO's few hundred nets get each
+# layer's whole capacity.
+REVC_ROUTE_ADJUST_METAL2 ?= 0.0
+REVC_ROUTE_ADJUST_METAL3 ?= 0.0
 REVC_ROUTE_ADJUST_UPPER ?= 0.0
+# The detailed router's result follows its thread count, so both stages run on a fixed number.
+REVC_THREADS ?= 8
+REVC_SIZE_ROUNDS ?= 40
+REVC_SIZE_MARGIN ?= 0.15
 .PHONY: revc revc-picture revc-signoff
 
 revc: $(REVC_DIR)/final.gds
 
 # Revision B's final database is written by its GDS rule, which therefore stands for it here.
 REVC_SCRIPTS = eco/revc_setup.tcl eco/revc_route.tcl flow/common.tcl flow/wire_rc.tcl
+REVC_ENV = BUILD_DIR=$(REVC_DIR) REVC_START=$(REVB_DIR) SDC_FUNC=$(REVC_SDC_FUNC) THREADS=$(REVC_THREADS) \
+  ROUTE_ADJUST_METAL2=$(REVC_ROUTE_ADJUST_METAL2) ROUTE_ADJUST_METAL3=$(REVC_ROUTE_ADJUST_METAL3) ROUTE_ADJUST_UPPER=$(REVC_ROUTE_ADJUST_UPPER)
+
+# the rounding cells placed, repaired on estimates and routed
 $(REVC_DIR)/revc.hash: $(REVB_DIR)/final.gds $(REVC_DIR)/synth.v $(REVC_DIR)/round.v FORCE
-	$(call stamp,$(REVB_DIR)/final.odb $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVC_DIR)/round.v $(REVC_SOURCE)/rtl/$(DESIGN)_output.sv $(REVC_SDC_FUNC) $(SDC_FUNC) eco/revc.tcl $(REVC_SCRIPTS) $(GDS_FILES),$(REVC_WINDOW) $(REVC_DIODE_LENGTH) $(REVC_CELL_LIMIT) $(REVC_SETUP_MARGIN) $(REVC_ROUTE_ADJUST_METAL2) $(REVC_ROUTE_ADJUST_METAL3) $(REVC_ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
-$(REVC_DIR)/final.gds: $(REVC_DIR)/revc.hash
-	BUILD_DIR=$(REVC_DIR) REVC_START=$(REVB_DIR) REVC_ROUND=$(REVC_DIR)/round.v REVC_OUTPUT_RTL=$(REVC_SOURCE)/rtl/$(DESIGN)_output.sv SDC_FUNC=$(REVC_SDC_FUNC) \
+	$(call stamp,$(REVB_DIR)/final.odb $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVC_DIR)/round.v $(REVC_SOURCE)/rtl/$(DESIGN)_output.sv $(REVC_SDC_FUNC) $(SDC_FUNC) eco/revc.tcl $(REVC_SCRIPTS),$(REVC_WINDOW) $(REVC_DIODE_LENGTH) $(REVC_CELL_LIMIT) $(REVC_SETUP_MARGIN) $(REVC_ROUTE_ADJUST_METAL2) $(REVC_ROUTE_ADJUST_METAL3) $(REVC_ROUTE_ADJUST_UPPER) $(REVC_THREADS) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+$(REVC_DIR)/routed.odb: $(REVC_DIR)/revc.hash
+	$(REVC_ENV) REVC_ROUND=$(REVC_DIR)/round.v REVC_OUTPUT_RTL=$(REVC_SOURCE)/rtl/$(DESIGN)_output.sv \
 	  REVC_WINDOW=$(REVC_WINDOW) REVC_DIODE_LENGTH=$(REVC_DIODE_LENGTH) REVC_CELL_LIMIT=$(REVC_CELL_LIMIT) REVC_SETUP_MARGIN=$(REVC_SETUP_MARGIN) \
-	  ROUTE_ADJUST_METAL2=$(REVC_ROUTE_ADJUST_METAL2) ROUTE_ADJUST_METAL3=$(REVC_ROUTE_ADJUST_METAL3) ROUTE_ADJUST_UPPER=$(REVC_ROUTE_ADJUST_UPPER) \
-	  $(OPENROAD) eco/revc.tcl > $(REVC_DIR)/revc.log 2>&1 || { tail -30 $(REVC_DIR)/revc.log; exit 1; }
+	  openroad -no_splash -threads $(REVC_THREADS) -exit eco/revc.tcl > $(REVC_DIR)/revc.log 2>&1 || { tail -30 $(REVC_DIR)/revc.log; rm -f $@; exit 1; }
+	@cat $(REVC_DIR)/reports/revc_routed.txt
+
+# the new cells sized on the routed parasitics and their nets routed again
+$(REVC_DIR)/size.hash: $(REVC_DIR)/routed.odb FORCE
+	$(call stamp,$(REVC_DIR)/routed.odb $(REVC_DIR)/routed_slow.spef $(REVC_DIR)/routed_fast.spef $(REVB_DIR)/final.odb $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVC_SDC_FUNC) $(SDC_FUNC) eco/revc_size.tcl $(REVC_SCRIPTS) $(GDS_FILES),$(REVC_SIZE_ROUNDS) $(REVC_SIZE_MARGIN) $(REVC_CELL_LIMIT) $(REVC_ROUTE_ADJUST_METAL2) $(REVC_ROUTE_ADJUST_METAL3) $(REVC_ROUTE_ADJUST_UPPER) $(REVC_THREADS) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+$(REVC_DIR)/final.gds: $(REVC_DIR)/size.hash
+	$(REVC_ENV) REVC_SIZE_ROUNDS=$(REVC_SIZE_ROUNDS) REVC_SIZE_MARGIN=$(REVC_SIZE_MARGIN) REVC_CELL_LIMIT=$(REVC_CELL_LIMIT) \
+	  openroad -no_splash -threads $(REVC_THREADS) -exit eco/revc_size.tcl > $(REVC_DIR)/size.log 2>&1 || { tail -30 $(REVC_DIR)/size.log; exit 1; }
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  -e 's|<map-file>.*</map-file>|<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>|' \
 	  $(PLATFORM_DIR)/sg13g2.lyt > $(REVC_DIR)/klayout.lyt
 	$(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(REVC_DIR)/final.def -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(REVC_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(REVC_DIR)/stream.log 2>&1 || { tail -20 $(REVC_DIR)/stream.log; rm -f $@; exit 1; }
-	@cat $(REVC_DIR)/reports/revc.txt
+	@cat $(REVC_DIR)/reports/revc_final.txt
 
 REVC_PICTURE ?= runs/$(DESIGN)_revc_route.png
 revc-picture: $(REVC_DIR)/final.gds

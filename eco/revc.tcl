@@ -1,5 +1,6 @@
 source flow/common.tcl
-set result final
+set result routed
+set result_name "routed, unsized"
 source eco/revc_setup.tcl
 
 # The rounding module as synthesized for the ECO: each cell's master and the net on each of its pins.
@@ -245,8 +246,8 @@ foreach cell $patch_cells {
 }
 
 
-# A register output that feeds several new gates feeds them through one buffer of their own, so that
-# its old loads keep their timing.
+# A register output that feeds several new gates feeds them through one buffer of their own, placed
+# beside the register, so that its old loads keep their timing and its old wire hardly grows.
 set input_buffers 0
 foreach net [lsort -unique $boundary] {
   set driver [$net getFirstOutput]
@@ -254,14 +255,11 @@ foreach net [lsort -unique $boundary] {
     continue
   }
   set loads {}
-  set xs {}
-  set ys {}
+  set load_iterms {}
   foreach iterm [$net getITerms] {
     if {[string match *.u_round.* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
       lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      lappend load_iterms $iterm
     }
   }
   if {[llength $loads] < 2} {
@@ -269,9 +267,30 @@ foreach net [lsort -unique $boundary] {
   }
   incr input_buffers
   regexp {^(g_lane_\d+_\.u_output)\.} [$net getName] -> scope
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
-    -location [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]] \
+  lassign [$driver getAvgXY] - x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list [microns $x] [microns $y]] \
     -buffer_name $scope.u_round.input_buffer_$input_buffers -net_name $scope.u_round.input_net_$input_buffers
+
+  # Where the register already drove the kit's limit of 8 pins, the buffer would be a ninth, so a scan
+  # input moves behind the buffer. Only shift mode uses that pin, and at 25 MHz it has time to spare.
+  set buffered [[lindex $load_iterms 0] getNet]
+  if {$buffered eq $net} {
+    error "insert_buffer left [$net getName] unbuffered"
+  }
+  set scan_inputs [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+  while {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 8 && [llength $scan_inputs]} {
+    set iterm [lindex $scan_inputs 0]
+    set scan_inputs [lrange $scan_inputs 1 end]
+    set flop [$iterm getInst]
+    $flop setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $buffered
+    $flop setDoNotTouch 1
+    lappend stages "[[$iterm getInst] getName]/SCD moved from [$net getName] behind its new buffer"
+  }
+  if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 8} {
+    error "[$net getName] drives more than 8 pins with its new buffer"
+  }
 }
 lappend stages "$input_buffers buffers between register outputs and the new gates"
 foreach net [lsort -unique $boundary] {

@@ -42,15 +42,15 @@ proc clock_boxes {wire} {
   return $boxes
 }
 proc route_again {} {
-  capture $::reports/revc_detailed.txt [list detailed_route -output_drc $::reports/revc_drc.rpt \
+  capture $::reports/revc_${::result}_detailed.txt [list detailed_route -output_drc $::reports/revc_${::result}_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
   set markers 0
-  if {[file exists $::reports/revc_drc.rpt]} {
-    set file [open $::reports/revc_drc.rpt]
+  if {[file exists $::reports/revc_${::result}_drc.rpt]} {
+    set file [open $::reports/revc_${::result}_drc.rpt]
     set markers [llength [lsort -unique [regexp -all -inline -line {bbox = .*$} [read $file]]]]
     close $file
   }
-  set messages [capture $::reports/revc_antenna.txt {check_antennas -verbose}]
+  set messages [capture $::reports/revc_${::result}_antenna.txt {check_antennas -verbose}]
   set antennas unknown
   regexp {Found (\d+) net violations} $messages -> antennas
   return [list $markers $antennas]
@@ -112,7 +112,7 @@ proc route_clear_of_clocks {stage} {
 }
 lassign [route_clear_of_clocks "detailed route"] markers antennas
 
-set placement_errors [capture $reports/revc_check_placement.txt {check_placement -verbose}]
+set placement_errors [capture $reports/revc_${result}_check_placement.txt {check_placement -verbose}]
 if {[string trim $placement_errors] ne ""} {
   error "check_placement: [lindex [split [string trim $placement_errors] \n] 0]"
 }
@@ -168,21 +168,21 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $out/$result.spef > $out/${result}_$corner.spef
   read_spef -corner $corner $out/${result}_$corner.spef
 }
-lappend stages [timing_line "revision C, extracted"]
-lappend stages [record_line "revision C, extracted"]
+lappend stages [timing_line "$result_name, extracted"]
+lappend stages [record_line "$result_name, extracted"]
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 -fields {slew cap fanout} \
-  -to [record_pins] > $reports/revc_records.txt
+  -to [record_pins] > $reports/revc_${result}_records.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 -fields {slew cap fanout} \
-  -to [record_pins] > $reports/revc_records_hold.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $reports/revc_worst.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/revc_electrical.txt
+  -to [record_pins] > $reports/revc_${result}_records_hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $reports/revc_${result}_worst.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/revc_${result}_electrical.txt
 lappend stages [format "slew, capacitance and fanout violations: %d, %d, %d" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
 # The whole ECO, antenna diodes counted, stays within the specification's 1,500 cells.
 set eco_cells [tcl::mathop::+ {*}[dict values $counts]]
 set hold [get_property [lindex [find_timing_paths -path_delay min -scene fast -sort_by_slack -group_path_count 1 -to [record_pins]] 0] slack]
-set file [open $reports/revc.txt w]
+set file [open $reports/revc_$result.txt w]
 foreach line $stages {
   puts $file $line
 }
@@ -190,7 +190,7 @@ puts $file "ECO cells with antenna diodes: $eco_cells"
 puts $file [format "stage %d s" [expr {[clock seconds] - $started}]]
 close $file
 if {$markers > 0 || $antennas ne "0"} {
-  error "the ECO left $markers router markers and $antennas antenna nets, see $reports/revc_drc.rpt"
+  error "the ECO left $markers router markers and $antennas antenna nets, see $reports/revc_${result}_drc.rpt"
 }
 if {$eco_cells > $::env(REVC_CELL_LIMIT)} {
   error "the ECO changed $eco_cells cells, over $::env(REVC_CELL_LIMIT)"

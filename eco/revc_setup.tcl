@@ -1,14 +1,19 @@
-# revision B's routed database and parasitics, timed with its constraints
+# the routed database and parasitics to start from, revision B's unless the stage names another,
+# timed with revision B's constraints
 set start $::env(REVC_START)
+if {![info exists input]} {
+  set input $start/final
+  set input_name "revision B"
+}
 read_physical
 read_libraries
-read_db $start/final.odb
+read_db $input.odb
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
 source_sdc $::env(SDC_FUNC)
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2 */sg13g2_dlygate* */sg13g2_antennanp}]
 foreach corner {slow fast} {
-  read_spef -corner $corner $start/final_$corner.spef
+  read_spef -corner $corner ${input}_$corner.spef
 }
 set block [block]
 set started [clock seconds]
@@ -31,8 +36,8 @@ proc record_line {stage} {
   set hold [get_property [lindex [find_timing_paths -path_delay min -scene fast -sort_by_slack -group_path_count 1 -to [record_pins]] 0] slack]
   return [format "%-32s records' reflectivity and clipped: setup %7.3f ns (slow), hold %7.3f ns (fast)" $stage $setup $hold]
 }
-lappend stages [timing_line "revision B, extracted"]
-lappend stages [record_line "revision B, extracted"]
+lappend stages [timing_line "$input_name, extracted"]
+lappend stages [record_line "$input_name, extracted"]
 
 # revision B's cells and their places, and the wiring of every clock net, also kept in a database of
 # their own for the routing

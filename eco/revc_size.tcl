@@ -1,0 +1,161 @@
+source flow/common.tcl
+set result final
+set result_name "revision C"
+set input $out/routed
+set input_name "routed, unsized"
+source eco/revc_setup.tcl
+
+# Every cell of the routed database and its place, to find the cells that this stage changes.
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Metal fill and fill cells come out before sizing and routing and go back at the end.
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+remove_fillers
+
+# the cells of each row, macros in every row that they cross, to tell whether a larger cell fits
+# where the smaller one stands
+set rows [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+set first_row [lindex $rows 0]
+set row_height [expr {[lindex $rows 1] - $first_row}]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set y [expr {$first_row + max(0, ([$box yMin] - $first_row + $row_height - 1) / $row_height) * $row_height}]
+  for {} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend row_cells $y [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+}
+set core_right [[$block getCoreArea] xMax]
+proc fits_in_place {inst master} {
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [expr {$left + [$master getWidth]}]
+  if {$right > $::core_right} {
+    return 0
+  }
+  foreach entry [dict get $::row_cells [$box yMin]] {
+    lassign $entry x1 x2 name
+    if {$name ne [$inst getName] && $x1 < $right && $x2 > $left} {
+      return 0
+    }
+  }
+  foreach guard $::guards {
+    lassign $guard x1 y1 x2 y2
+    if {$x1 < $right && $x2 > [$box xMax] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The estimates of the first stage read the unchanged logic about a nanosecond fast and the new wires
+# short, so cells are sized again on the extracted parasitics of the routed database. A size change
+# keeps every wire, and the timing of the swap is that of the wires as routed. Each round takes the
+# worst path into the record registers and gives each gate on it the larger size that helps that path
+# most: any new cell, and an older gate only where the larger size fits in its place, so that no
+# older cell moves. Registers keep their size.
+proc larger_sizes {master} {
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
+    return {}
+  }
+  set sizes {}
+  foreach candidate {2 4 8 16} {
+    if {$candidate > $size && [llength [get_lib_cells -quiet */${base}_$candidate]]} {
+      lappend sizes ${base}_$candidate
+    }
+  }
+  return $sizes
+}
+proc record_slack {} {
+  return [get_property [lindex [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 1 -to [record_pins]] 0] slack]
+}
+set resized [dict create]
+for {set round 1} {$round <= $::env(REVC_SIZE_ROUNDS)} {incr round} {
+  set worst [lindex [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 1 -to [record_pins]] 0]
+  if {[get_property $worst slack] >= $::env(REVC_SIZE_MARGIN)} {
+    break
+  }
+  set cells {}
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  set changed 0
+  foreach cell $cells {
+    set inst [$block findInst [odb_name [get_full_name $cell]]]
+    if {[is_register $inst]} {
+      continue
+    }
+    set old [dict exists $before [$inst getName]]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    set best $master
+    set best_slack [record_slack]
+    foreach candidate [larger_sizes $master] {
+      if {$old && ![fits_in_place $inst [[ord::get_db] findMaster $candidate]]} {
+        continue
+      }
+      replace_cell $cell $candidate
+      set slack [record_slack]
+      if {$slack > $best_slack + 0.001} {
+        set best $candidate
+        set best_slack $slack
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $master} {
+      dict set resized [get_full_name $cell] $best
+      incr changed
+      set box [$inst getBBox]
+      dict set row_cells [$box yMin] [lmap entry [dict get $row_cells [$box yMin]] {
+        expr {[lindex $entry 2] eq [$inst getName] ? [list [$box xMin] [$box xMax] [$inst getName]] : $entry}
+      }]
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+set older [llength [lmap name [dict keys $resized] {expr {[dict exists $before [odb_name $name]] ? $name : [continue]}}]]
+lappend stages "[dict size $resized] cells sized up in [expr {$round - 1}] rounds, $older of them older gates in place"
+lappend stages [record_line "sized, routed parasitics"]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+global_route -start_incremental
+legalize_new_cells
+
+# nets of the cells that changed size or place lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend touched $inst
+  }
+}
+set nets [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+lappend stages "[llength $touched] cells resized or moved; [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/revc_size_congestion.rpt
+
+source eco/revc_route.tcl
