@@ -61,7 +61,9 @@ REVC_ROUTE_ADJUST_UPPER ?= 0.0
 # The detailed router's result follows its thread count, so both stages run on a fixed number.
 REVC_THREADS ?= 8
 REVC_SIZE_ROUNDS ?= 40
-REVC_SIZE_MARGIN ?= 0.15
+# The sizing aims 0.4 ns above zero, which it seldom reaches, since the router that reconnects the
+# resized cells also moves neighbouring wires and gave back up to 0.2 ns in the trials.
+REVC_SIZE_MARGIN ?= 0.4
 .PHONY: revc revc-picture revc-signoff
 
 revc: $(REVC_DIR)/final.gds

@@ -103,10 +103,13 @@ foreach net [$block getNets] {
   }
   odb::delete_dbWirePathItr $shapes
 }
-proc legalize_new_cells {} {
+proc legalize_new_cells {{kept ""}} {
+  if {$kept eq ""} {
+    set kept $::before
+  }
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $kept $name] && [lindex [dict get $kept $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
   }

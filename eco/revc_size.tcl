@@ -17,6 +17,13 @@ foreach fill [$block getFills] {
 }
 remove_fillers
 
+# the global router follows every edit from here on
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+global_route -start_incremental
+
 # the cells of each row, macros in every row that they cross, to tell whether a larger cell fits
 # where the smaller one stands
 set rows [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
@@ -126,12 +133,53 @@ set older [llength [lmap name [dict keys $resized] {expr {[dict exists $before [
 lappend stages "[dict size $resized] cells sized up in [expr {$round - 1}] rounds, $older of them older gates in place"
 lappend stages [record_line "sized, routed parasitics"]
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-global_route -start_incremental
-legalize_new_cells
+# Where a register already drove 8 pins, the first stage moved a scan input behind the register's new
+# buffer, which then drives 9 where the kit allows 8. A second buffer beside the register now drives
+# the first and the scan input, so that each of the three drives 8 pins or fewer, antenna diodes aside.
+# It comes after the sizing, which a net without its extracted parasitics would mislead: in a trial
+# with it first, the sizing forecast +0.060 ns and the extraction gave -0.228 ns.
+proc loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? $iterm : [continue]}}]
+}
+set rewired {}
+set scan_buffers 0
+foreach buffer [$block getInsts] {
+  if {![string match *.u_round.input_buffer* [$buffer getName]] || [llength [loads [[$buffer findITerm X] getNet]]] <= 8} {
+    continue
+  }
+  set buffered [[$buffer findITerm X] getNet]
+  set register_net [[$buffer findITerm A] getNet]
+  set scan_inputs [lmap iterm [loads $buffered] {expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+  if {[llength $scan_inputs] == 0} {
+    error "[$buffer getName] drives [llength [loads $buffered]] pins and no scan input"
+  }
+  regexp {^(g_lane_\d+_\.u_output)\.} [$buffer getName] -> scope
+  incr scan_buffers
+  set second [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] [odb_name $scope.u_round.scan_buffer_$scan_buffers]]
+  set net [odb::dbNet_create $block [odb_name $scope.u_round.scan_net_$scan_buffers]]
+  lassign [[$register_net getFirstOutput] getAvgXY] - x y
+  $second setLocation $x $y
+  $second setPlacementStatus PLACED
+  [$buffer findITerm A] disconnect
+  [$second findITerm A] connect $register_net
+  [$second findITerm X] connect $net
+  [$buffer findITerm A] connect $net
+  foreach iterm $scan_inputs {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend rewired $register_net $buffered $net
+  foreach checked [list $register_net $buffered $net] {
+    if {[llength [loads $checked]] > 8} {
+      error "[$checked getName] still drives [llength [loads $checked]] pins"
+    }
+  }
+}
+lappend stages "$scan_buffers buffers added ahead of the register outputs' buffers and their scan inputs"
+
+# Only the added buffers and the cells of a new size are legalized. Left free, the first stage's
+# cells moved around the added buffers, and 79 nets were routed again where 27 now are.
+legalize_new_cells $routed_cells
 
 # nets of the cells that changed size or place lose their wires
 set touched {}
@@ -142,6 +190,9 @@ foreach inst [$block getInsts] {
   }
 }
 set nets [dict create]
+foreach net $rewired {
+  dict set nets [$net getName] $net
+}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
