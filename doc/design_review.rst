@@ -320,8 +320,8 @@ The rcal specification and the rcal interface include every fix.
        routed database.
      - Bench ``test=rounding`` on the patched copy, sign-off ``equiv``
        against the patched RTL, ``tests/netlist_compare`` against the
-       truncating RTL (run 14). Setup into the record registers is missed
-       by 0.901 ns and stands pending.
+       truncating RTL (run 14). Setup into the record registers' changed
+       bits, missed by 0.901 ns in run 14, is met with 0.101 ns in run 15.
    * - C1
      - high
      - The first change proposed, ``intensity = max(recovered, peak)`` for a
@@ -341,8 +341,8 @@ The rcal specification and the rcal interface include every fix.
        ``design_revc.json`` names the copy, and C's settings stay on C's own
        recipe lines.
      - A clean checkout rebuilt A's and B's databases to release 1.1's
-       checksums (run 14). The clean-checkout ``make signoff`` of all three
-       revisions has not been run.
+       checksums (run 14), and the clean-checkout ``make signoff`` of all
+       three revisions did again (run 15).
    * - C3
      - medium
      - Read "at the slow corner unless named", the targets would put clock

@@ -251,9 +251,9 @@ checks and a shift through every scan chain, and its synthesized netlist
 the four-state reset simulation. On a final netlist, revision A's as well,
 that simulation reports ``scan_out`` unknown after reset, because the scan
 chains end on flops that no reset clears, so it is judged on the
-synthesized netlist. On run 14's database every one of these checks passed,
-and ``tests/netlist_compare`` of the final netlist gave the same 1,077 and
-59 records as the synthesized one.
+synthesized netlist. On the databases of runs 14 and 15 every one of these
+checks passed, and ``tests/netlist_compare`` of the final netlist gave the
+same 1,077 and 59 records as the synthesized one.
 
 Gate-level simulation
 ---------------------

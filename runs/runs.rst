@@ -152,3 +152,40 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, DRC 0, LVS clean
      - 851,438
+   * - 15_release_1_2, revision C, development build
+     - 1b6ef72 and the patch of revision C
+     - two-stage ECO on run 13's revision B, whole sign-off without
+       ``--record``
+     - +0.090 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 853,162
+   * - 15_release_1_2, revision A
+     - 1b6ef72
+     - whole flow from a clean checkout, whole sign-off
+     - +0.099 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 839,782
+   * - 15_release_1_2, revision B
+     - 1b6ef72
+     - ECO on revision A's routed database, whole sign-off
+     - +0.099 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 849,007
+   * - 15_release_1_2, revision C
+     - 1b6ef72 and the patch of revision C
+     - two-stage ECO on revision B's routed database, whole sign-off
+     - +0.099 (extracted; +0.101 into the record registers)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 853,167
