@@ -263,25 +263,42 @@ release-checksums: $(BUILD_DIR)/final.gds $(REVB_DIR)/final.gds $(REVC_DIR)/fina
 	done
 
 # The whole sign-off: the three revisions rebuilt as needed up to the GDS and their views, the command
-# on each in both modes, then the own checks on each final layout. Every part runs; any failure fails
-# the whole. The parts run one after the other, since parallel makes would race on the stage hashes.
+# on each level with --record and then --release, and the own checks on each final layout. Every part
+# runs; any failure fails the whole. Builds and own checks run one after the other, since parallel
+# makes would race on the stage hashes. The command judges a level beside them as soon as that level
+# is built, one record at a time, since each record rewrites runs/signoff.csv, and the three release
+# runs, which read that file, start once the last record is written.
+SIGNOFF_THREADS ?= 4
 signoff:
-	@$(MAKE) --no-print-directory finish revb revc views || exit 1; \
-	$(MAKE) --no-print-directory release-checksums || exit 1; \
-	failed=""; passed=0; \
-	run() { echo "== $$1"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=final; then passed=$$((passed + 1)); else failed="$$failed $$1"; fi; \
-	  echo "== $$1: $$(( $$(date +%s) - start )) s"; }; \
-	for part in signoff-run revb-signoff-run revc-signoff-run; do \
-	  run $$part; \
-	done; \
+	@status=build/signoff/status; rm -rf $$status; mkdir -p $$status; \
+	check() { echo "== $$1"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=final; then echo passed > $$status/$$1; else echo failed > $$status/$$1; fi; \
+	  echo "== $$1: $$(cat $$status/$$1), $$(( $$(date +%s) - start )) s"; }; \
+	judge() { echo "== $$1 $$2"; start=$$(date +%s); \
+	  if signoff run signoff/$$1.toml $$2 -j $(SIGNOFF_THREADS) --out build/signoff/$$1$$3 > build/signoff/$$1$$3.log 2>&1 \
+	    && tail -1 build/signoff/$$1$$3.log | grep -q '^SIGNOFF PASS'; \
+	  then echo passed > $$status/$$1$$3; else echo failed > $$status/$$1$$3; fi; \
+	  echo "== $$1 $$2: $$(tail -1 build/signoff/$$1$$3.log), $$(( $$(date +%s) - start )) s"; }; \
+	$(MAKE) --no-print-directory finish || exit 1; \
+	judge $(DESIGN) --record & recording=$$!; \
+	$(MAKE) --no-print-directory revb || { wait; exit 1; }; \
+	wait $$recording; judge $(DESIGN)_revb --record & recording=$$!; \
+	$(MAKE) --no-print-directory revc views || { wait; exit 1; }; \
+	$(MAKE) --no-print-directory release-checksums || { wait; exit 1; }; \
+	wait $$recording; \
+	{ judge $(DESIGN)_revc --record; \
+	  for name in $(DESIGN) $(DESIGN)_revb $(DESIGN)_revc; do judge $$name --release .release & done; \
+	  wait; } & judging=$$!; \
 	for part in own-checks own-check-faults final-checks final-check-faults revb-checks revb-check-faults revc-checks revc-check-faults; do \
-	  run $$part; \
+	  check $$part; \
 	done; \
+	wait $$judging; \
+	failed=$$(grep -l failed $$status/* | xargs -r -n1 basename | tr '\n' ' '); \
+	passed=$$(grep -l passed $$status/* | wc -l); \
 	count=$$(echo $$failed | wc -w); \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff failed: $$failed"; fi; \
 	echo "signoff: $$passed passed, $$count failed"; \
-	[ -z "$$failed" ]
+	[ -z "$$failed" ] && [ $$((passed + count)) -eq 14 ]
 
 .PHONY: signoff-run
 signoff-run:

@@ -62,8 +62,11 @@ REVC_ROUTE_ADJUST_UPPER ?= 0.0
 REVC_THREADS ?= 8
 REVC_SIZE_ROUNDS ?= 40
 # The sizing aims 0.4 ns above zero, which it seldom reaches, since the router that reconnects the
-# resized cells also moves neighbouring wires and gave back up to 0.2 ns in the trials.
+# resized cells also moves neighbouring wires. A pass that ends under the floor on its extracted
+# parasitics is followed by another, up to the number of passes.
 REVC_SIZE_MARGIN ?= 0.4
+REVC_SIZE_FLOOR ?= 0.02
+REVC_SIZE_PASSES ?= 4
 .PHONY: revc revc-picture revc-signoff
 
 revc: $(REVC_DIR)/final.gds
@@ -84,10 +87,17 @@ $(REVC_DIR)/routed.odb: $(REVC_DIR)/revc.hash
 
 # the new cells sized on the routed parasitics and their nets routed again
 $(REVC_DIR)/size.hash: $(REVC_DIR)/routed.odb FORCE
-	$(call stamp,$(REVC_DIR)/routed.odb $(REVC_DIR)/routed_slow.spef $(REVC_DIR)/routed_fast.spef $(REVB_DIR)/final.odb $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVC_SDC_FUNC) $(SDC_FUNC) eco/revc_size.tcl $(REVC_SCRIPTS) $(GDS_FILES),$(REVC_SIZE_ROUNDS) $(REVC_SIZE_MARGIN) $(REVC_CELL_LIMIT) $(REVC_ROUTE_ADJUST_METAL2) $(REVC_ROUTE_ADJUST_METAL3) $(REVC_ROUTE_ADJUST_UPPER) $(REVC_THREADS) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+	$(call stamp,$(REVC_DIR)/routed.odb $(REVC_DIR)/routed_slow.spef $(REVC_DIR)/routed_fast.spef $(REVB_DIR)/final.odb $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVC_SDC_FUNC) $(SDC_FUNC) eco/revc_size.tcl $(REVC_SCRIPTS) $(GDS_FILES),$(REVC_SIZE_ROUNDS) $(REVC_SIZE_MARGIN) $(REVC_SIZE_FLOOR) $(REVC_SIZE_PASSES) $(REVC_CELL_LIMIT) $(REVC_ROUTE_ADJUST_METAL2) $(REVC_ROUTE_ADJUST_METAL3) $(REVC_ROUTE_ADJUST_UPPER) $(REVC_THREADS) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 $(REVC_DIR)/final.gds: $(REVC_DIR)/size.hash
-	$(REVC_ENV) REVC_SIZE_ROUNDS=$(REVC_SIZE_ROUNDS) REVC_SIZE_MARGIN=$(REVC_SIZE_MARGIN) REVC_CELL_LIMIT=$(REVC_CELL_LIMIT) \
-	  openroad -no_splash -threads $(REVC_THREADS) -exit eco/revc_size.tcl > $(REVC_DIR)/size.log 2>&1 || { tail -30 $(REVC_DIR)/size.log; exit 1; }
+	rm -f $(REVC_DIR)/final.odb $(REVC_DIR)/size_*.log $(REVC_DIR)/reports/revc_final_pass*.txt
+	for pass in $$(seq $(REVC_SIZE_PASSES)); do \
+	  $(REVC_ENV) REVC_SIZE_PASS=$$pass REVC_SIZE_ROUNDS=$(REVC_SIZE_ROUNDS) REVC_SIZE_MARGIN=$(REVC_SIZE_MARGIN) REVC_SIZE_FLOOR=$(REVC_SIZE_FLOOR) \
+	    REVC_CELL_LIMIT=$(REVC_CELL_LIMIT) openroad -no_splash -threads $(REVC_THREADS) -exit eco/revc_size.tcl \
+	    > $(REVC_DIR)/size_$$pass.log 2>&1 || { tail -30 $(REVC_DIR)/size_$$pass.log; exit 1; }; \
+	  cp $(REVC_DIR)/reports/revc_final.txt $(REVC_DIR)/reports/revc_final_pass$$pass.txt; \
+	  grep -q '^sizing pass .* held' $(REVC_DIR)/reports/revc_final.txt && break; \
+	done; \
+	grep '^sizing pass .* held' $(REVC_DIR)/reports/revc_final.txt || { tail -1 $(REVC_DIR)/reports/revc_final.txt; exit 1; }
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  -e 's|<map-file>.*</map-file>|<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>|' \
 	  $(PLATFORM_DIR)/sg13g2.lyt > $(REVC_DIR)/klayout.lyt

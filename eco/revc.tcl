@@ -249,7 +249,12 @@ foreach cell $patch_cells {
 # A register output that feeds several new gates feeds them through one buffer of their own, placed
 # beside the register, so that its old loads keep their timing and its old wire hardly grows.
 set input_buffers 0
-foreach net [lsort -unique $boundary] {
+set boundary_nets [dict create]
+foreach net $boundary {
+  dict set boundary_nets [$net getName] $net
+}
+foreach name [lsort [dict keys $boundary_nets]] {
+  set net [dict get $boundary_nets $name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![is_register [$driver getInst]]} {
     continue

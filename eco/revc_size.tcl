@@ -1,9 +1,20 @@
 source flow/common.tcl
 set result final
 set result_name "revision C"
-set input $out/routed
-set input_name "routed, unsized"
+
+# The first pass sizes the routed database. Rerouting the resized cells' nets moves neighbouring wires
+# too and gave back up to 0.4 ns in the trials, so a pass whose extracted slack falls short of the
+# floor is followed by another on its own result and parasitics.
+set pass $::env(REVC_SIZE_PASS)
+if {$pass == 1} {
+  set input $out/routed
+  set input_name "routed, unsized"
+} else {
+  set input $out/final
+  set input_name "pass [expr {$pass - 1}]"
+}
 source eco/revc_setup.tcl
+lappend stages "sizing pass $pass"
 
 # Every cell of the routed database and its place, to find the cells that this stage changes.
 set routed_cells [dict create]
@@ -210,3 +221,15 @@ lappend stages "[llength $touched] cells resized or moved; [dict size $nets] net
 global_route -end_incremental -congestion_report_file $reports/revc_size_congestion.rpt
 
 source eco/revc_route.tcl
+
+# the pass holds where the extracted setup slack, at the record registers and over the design, reaches the floor
+set floor $::env(REVC_SIZE_FLOOR)
+set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 1] 0] slack]
+set records [get_property [lindex [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 1 -to [record_pins]] 0] slack]
+set file [open $reports/revc_$result.txt a]
+if {$setup >= $floor && $records >= $floor} {
+  puts $file [format "sizing pass %d held: setup %.3f ns, records %.3f ns, floor %.3f ns" $pass $setup $records $floor]
+} else {
+  puts $file [format "sizing pass %d short: setup %.3f ns, records %.3f ns, floor %.3f ns" $pass $setup $records $floor]
+}
+close $file
