@@ -212,9 +212,16 @@ of the table writer held through a lookup grant
 the table bank from the select and write lines, so the write still reaches
 the shadow macro in its first cycle and the mutant only writes the same word
 again. Its port traces in ``test=registers``, ``test=swap``,
-``test=reset_clk`` and ``test=reset_reg`` equal those of the design. The
-write check while lookups run has not yet been seen to fail on a planted
-fault.
+``test=reset_clk`` and ``test=reset_reg`` equal those of the design.
+
+``make revc-registers-fault`` plants a fault for the write check under
+lookups. It builds the bench of the patched copy twice, once unchanged and
+once with table banks that let a write yield to a lookup as a table read
+does, and runs ``test=registers`` on each. The unchanged copy must pass,
+and the faulty one must stop on a table word read back with another value.
+In run 16 it stopped at edge 10,355 on word 10 of bank 0 in set 0. The case
+runs outside CI and ``make signoff``, since the two builds of the bench take
+about 13 minutes.
 
 Own checks of revision C
 ~~~~~~~~~~~~~~~~~~~~~~~~

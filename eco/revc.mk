@@ -4,7 +4,7 @@ REVC_SOURCE ?= $(REVC_DIR)/source
 REVC_PATCHES ?= eco/revc_rtl.patch eco/revc_bench.patch
 REVC_RTL_FILES = $(sort $(patsubst rtl/%,$(REVC_SOURCE)/rtl/%,$(RTL_FILES)) $(REVC_SOURCE)/rtl/$(DESIGN)_round.sv)
 
-.PHONY: revc-source revc-synth revc-function revc-netlist-compare
+.PHONY: revc-source revc-synth revc-function revc-registers-fault revc-netlist-compare
 
 revc-source: $(REVC_SOURCE)/patched
 
@@ -35,6 +35,10 @@ revc-netlist-compare: $(REVC_DIR)/synth.v
 
 revc-function: $(REVC_SOURCE)/patched
 	signoff run signoff/$(DESIGN)_revc.toml --only lock,design,bench,coverage,mutants --out build/signoff/revc_function -j $(THREADS)
+
+# the bench's write check under lookups, on a copy whose table banks drop such writes
+revc-registers-fault: $(REVC_SOURCE)/patched
+	FAULT_DESIGN=design_revc.json FAULT_DIR=$(REVC_DIR)/registers_fault tests/cases/registers_fault.sh
 
 # The rounding module synthesized alone, mapped for delay after the rounding bit, for the ECO to place.
 REVC_ROUND_DELAY_PS ?= 100
