@@ -212,6 +212,17 @@ outline-fault:
 tm2-spacing:
 	$(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(FINAL_DIR)/final.gds
 
+# The kit's density rules on a final GDS, which the sign-off command leaves out. The block's fill does
+# not reach the kit's global minimums, so this fails on every revision and stays out of make signoff.
+KIT_DRC ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: density
+density:
+	rm -rf $(FINAL_DIR)/density
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(FINAL_DIR)/final.gds --topcell=$(DESIGN) --run_dir=$(abspath $(FINAL_DIR))/density \
+	  --density_only --density_thr=$(THREADS) > $(FINAL_DIR)/density.log 2>&1 || true
+	@grep -E 'Density %|Violated rules' $(FINAL_DIR)/density.log | sed 's/.*: //'
+	@grep -q 'DRC Check Passed' $(FINAL_DIR)/density.log
+
 tm2-spacing-fault:
 	mkdir -p $(FINAL_DIR)/tm2_cases
 	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py bad $(FINAL_DIR)/tm2_cases/bad.gds
