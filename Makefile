@@ -278,7 +278,7 @@ release-checksums: $(BUILD_DIR)/final.gds $(REVB_DIR)/final.gds $(REVC_DIR)/fina
 # runs; any failure fails the whole. Builds and own checks run one after the other, since parallel
 # makes would race on the stage hashes. The command judges a level beside them as soon as that level
 # is built, one record at a time, since each record rewrites runs/signoff.csv, and the three release
-# runs, which read that file, start once the last record is written.
+# runs, which read that file, start once the last record is written. The builds never wait for it.
 SIGNOFF_THREADS ?= 4
 signoff:
 	@status=build/signoff/status; rm -rf $$status; mkdir -p $$status; \
@@ -290,16 +290,21 @@ signoff:
 	    && tail -1 build/signoff/$$1$$3.log | grep -q '^SIGNOFF PASS'; \
 	  then echo passed > $$status/$$1$$3; else echo failed > $$status/$$1$$3; fi; \
 	  echo "== $$1 $$2: $$(tail -1 build/signoff/$$1$$3.log), $$(( $$(date +%s) - start )) s"; }; \
-	$(MAKE) --no-print-directory finish || exit 1; \
-	judge $(DESIGN) --record & recording=$$!; \
-	$(MAKE) --no-print-directory revb || { wait; exit 1; }; \
-	wait $$recording; judge $(DESIGN)_revb --record & recording=$$!; \
-	$(MAKE) --no-print-directory revc views || { wait; exit 1; }; \
-	$(MAKE) --no-print-directory release-checksums || { wait; exit 1; }; \
-	wait $$recording; \
-	{ judge $(DESIGN)_revc --record; \
-	  for name in $(DESIGN) $(DESIGN)_revb $(DESIGN)_revc; do judge $$name --release .release & done; \
+	built() { until [ -e build/signoff/built/$$1 ]; do sleep 10; done; [ "$$(cat build/signoff/built/$$1)" = passed ]; }; \
+	build() { name=$$1; shift; \
+	  if $(MAKE) --no-print-directory "$$@"; then echo passed > build/signoff/built/$$name; else echo failed > build/signoff/built/$$name; fi; \
+	  [ "$$(cat build/signoff/built/$$name)" = passed ]; }; \
+	rm -rf build/signoff/built; mkdir -p build/signoff/built; \
+	{ built $(DESIGN) && judge $(DESIGN) --record; \
+	  built $(DESIGN)_revb && judge $(DESIGN)_revb --record; \
+	  built $(DESIGN)_revc && judge $(DESIGN)_revc --record \
+	  && for name in $(DESIGN) $(DESIGN)_revb $(DESIGN)_revc; do judge $$name --release .release & done; \
 	  wait; } & judging=$$!; \
+	build $(DESIGN) finish && build $(DESIGN)_revb revb && build $(DESIGN)_revc revc views release-checksums; \
+	for name in $(DESIGN) $(DESIGN)_revb $(DESIGN)_revc; do \
+	  [ -e build/signoff/built/$$name ] || echo failed > build/signoff/built/$$name; \
+	done; \
+	if grep -q failed build/signoff/built/*; then wait $$judging; echo "signoff: a build failed"; exit 1; fi; \
 	for part in own-checks own-check-faults final-checks final-check-faults revb-checks revb-check-faults revc-checks revc-check-faults; do \
 	  check $$part; \
 	done; \
