@@ -321,7 +321,7 @@ The rcal specification and the rcal interface include every fix.
      - Bench ``test=rounding`` on the patched copy, sign-off ``equiv``
        against the patched RTL, ``tests/netlist_compare`` against the
        truncating RTL (run 14). Setup into the record registers' changed
-       bits, missed by 0.901 ns in run 14, is met with 0.101 ns in run 15.
+       bits, missed by 0.901 ns in run 14, is met with 0.080 ns in run 16.
    * - C1
      - high
      - The first change proposed, ``intensity = max(recovered, peak)`` for a
@@ -342,7 +342,7 @@ The rcal specification and the rcal interface include every fix.
        recipe lines.
      - A clean checkout rebuilt A's and B's databases to release 1.1's
        checksums (run 14), and the clean-checkout ``make signoff`` of all
-       three revisions did again (run 15).
+       three revisions did again (runs 15 and 16).
    * - C3
      - medium
      - Read "at the slow corner unless named", the targets would put clock

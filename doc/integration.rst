@@ -150,11 +150,8 @@ change, but a consumer that counts clipped records sees a few more of them,
 and the mean reflectivity rises by about half an LSB in range bins 0 to 11. Timing views, supply hook-up, feed points and scan are those of
 revision B, with revision C's own views in ``build/rcal_revc/views``.
 
-Revision C's ECO does not repeat from one build to the next, since its
-first stage inserts buffers in an order that follows the memory layout of
-the process. The database that release 1.2 signed off is therefore the one
-to integrate. A database rebuilt from the same commit is another layout,
-and carries no sign-off until it has been signed off again.
+Revision C's ECO repeats: a rebuild from the release commit gives the
+database that release 1.2 signed off, checksum for checksum (run 16).
 
 Supply
 ------

@@ -1,5 +1,5 @@
 Release 1.2: revision C closed and all three revisions from a clean checkout
-===========================================================================
+============================================================================
 
 Run 15 closes the setup miss that kept revision C from sign-off in run 14,
 and is the hand-off run of release 1.2. The revision C script now runs in
@@ -17,7 +17,8 @@ revision C).
 .. image:: rcal_revc_route.png
    :width: 560
 
-Revision C of the clean run.
+Revision C. The picture is rewritten by each release and now shows the
+database of run 16.
 
 Causes
 ------

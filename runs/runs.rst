@@ -189,3 +189,41 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, DRC 0, LVS clean
      - 853,167
+   * - 16_release_1_2_repeat, revision C, development build
+     - 1b6ef72 and the patch of revision C
+     - ECO on run 15's revision B with buffers in net name order and three
+       sizing passes, sign-off without ``--record``
+     - +0.080 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 853,203
+   * - 16_release_1_2_repeat, revision A
+     - 1b6ef72
+     - whole flow from a clean checkout, whole sign-off
+     - +0.099 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 839,782
+   * - 16_release_1_2_repeat, revision B
+     - 1b6ef72
+     - ECO on revision A's routed database, whole sign-off
+     - +0.099 (extracted)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 849,007
+   * - 16_release_1_2_repeat, revision C
+     - 1b6ef72 and the patch of revision C
+     - ECO on revision B's routed database, the development build's
+       database, whole sign-off
+     - +0.080 (extracted, into the record registers)
+     - 0.00
+     - +0.028 (extracted)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 853,203
