@@ -139,20 +139,19 @@ Clean checkout
 
 A clean clone of commit dd3c0d6, with ``build/`` empty, the locked limits
 beside it as CI has them and an empty home folder, ran ``make signoff`` on 8
-threads under ``env -i`` from 02:30 UTC. When this record was written, every
-part had passed but revision C's ``--release`` run, which was still
-running. Revision A took 88 minutes, revision B 15, revision C 48 with its
-synthesis, its first stage (19 minutes) and three sizing passes (29
-minutes), and the views of the three revisions 12. The ``--record`` runs on
-4 threads took 35, 35 and 85 minutes, and the ``--release`` runs of
-revisions A and B, side by side with revision C's, 23 and 24 minutes. Revision C's record ran beside the own checks, whose
-simulations took cores from its bench builds, and took twice as long as in
-run 15. The own checks with their fault cases took 90 minutes. That version
-of ``make signoff`` held the builds until the record of the level before
-had finished, so revision C's build started 20 minutes after revision B's
-had ended. Commit afea5ae lets the builds go on. ``git status`` of the
-clone then showed only ``runs/signoff.csv``, which the ``--record`` runs
-rewrite.
+threads under ``env -i`` from 02:30 to 08:04 UTC (334 minutes) and ended
+with ``signoff: 14 passed, 0 failed``. Revision A took 88 minutes, revision
+B 15, revision C 48 with its synthesis, its first stage (19 minutes) and
+three sizing passes (29 minutes), and the views of the three revisions 12.
+The ``--record`` runs on 4 threads took 35, 35 and 85 minutes, and the three
+``--release`` runs side by side 23, 24 and 66 minutes. Revision C's record
+ran beside the own checks, whose simulations took cores from its bench
+builds, and took twice as long as in run 15. The own checks with their fault
+cases took 90 minutes. That version of ``make signoff`` held the builds
+until the record of the level before had finished, so revision C's build
+started 20 minutes after revision B's had ended. Commit afea5ae lets the
+builds go on. ``git status`` of the clone then showed only
+``runs/signoff.csv``, which the ``--record`` runs rewrite.
 
 ``make release-checksums`` printed::
 
@@ -190,7 +189,7 @@ SPEF equal the development build's.
    * - verdict with ``--release``
      - ``SIGNOFF PASS``, 30 checks
      - ``SIGNOFF PASS``, 31 checks
-     - still running
+     - ``SIGNOFF PASS``, 31 checks
    * - setup, slow
      - +0.099 ns, ``u_writer.active_set_reg`` to ``A_MEN`` of
        ``g_bank_0_.u_range_bank.u_set1.u_macro``
