@@ -41,7 +41,9 @@ The bench has eleven runs, which together take about 3 s.
      - a ``CONTROL`` write at every clock offset of a burst, with ``QUIET``
        of 8, 3 and 20 and gaps just below it, gaps at and above ``QUIET``, and
        a swap armed while credits are exhausted and beats are held; ``pt_ready``
-       and the set of every beat around each swap, edge by edge
+       and the set of every beat around each swap, edge by edge. A swap armed
+       after ``QUIET`` was raised from 4 to 126 in a longer idle gap must show
+       in ``STATUS`` at once and in the set of the next burst's records.
    * - ``test=extremes``
      - extreme ranges, widths, peaks, flags, temperatures, gains and slopes,
        and a sweep of one channel over the edge and the middle of every range
@@ -83,7 +85,7 @@ from the model's front. One of them must explain every logged edge:
 ``pt_ready`` low from ``h + 1`` to ``a + 1``, elsewhere high exactly after an
 edge with ``pt_valid`` high wherever the front was empty, and every beat
 taken up to ``h`` calibrated with the old set and every later beat with the
-new one. In ``test=swap`` 132 swaps are explained this way, and in 7 of them
+new one. In ``test=swap`` 133 swaps are explained this way, and in 7 of them
 a beat is offered while the swap holds ``pt_ready`` low, in the cycle after
 the hold edge or the one after that. A withdrawal after the swap has taken
 hold is specified but not exercised by the bench.

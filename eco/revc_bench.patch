@@ -1,4 +1,4 @@
-diff -Nu a/tb/rcal_model.sv b/tb/rcal_model.sv
+diff -Nur a/tb/rcal_model.sv b/tb/rcal_model.sv
 --- a/tb/rcal_model.sv
 +++ b/tb/rcal_model.sv
 @@ -134,11 +134,21 @@
@@ -42,7 +42,7 @@ diff -Nu a/tb/rcal_model.sv b/tb/rcal_model.sv
      clipped = scaled > 255;
      reflectivity = clipped ? 8'd255 : 8'(scaled);
      return {point[47:24], reflectivity, intensity, point[0], clamped, clipped, set};
-diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
+diff -Nur a/tb/rcal_tb.sv b/tb/rcal_tb.sv
 --- a/tb/rcal_tb.sv
 +++ b/tb/rcal_tb.sv
 @@ -19,6 +19,7 @@
@@ -277,9 +277,9 @@ diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
        // readback while a burst with gaps and conflicts runs
        burst = new_burst();
        for (int beat = 0; beat < 300; beat++)
-@@ -1754,6 +1913,21 @@
+@@ -1792,6 +1951,21 @@
+                  last_take, quiet_edge, control_edge, status_edge, burst_first_take[burst]);
          complete_swap();
-         settle_credits();
        end
 +
 +      // A swap armed after more idle cycles than the 8-bit quiet count holds takes hold at once, so the beat
@@ -299,7 +299,7 @@ diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
        set_quiet(8);
      endtask
  
-@@ -2194,6 +2368,31 @@
+@@ -2232,6 +2406,31 @@
          drain();
        end
  
@@ -331,7 +331,7 @@ diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
        // rst_n over every regclk cycle of a transfer
        credit_delay_max = 2;
        sweep_resets(1'b1);
-@@ -2569,6 +2768,260 @@
+@@ -2607,6 +2806,260 @@
        settle_credits();
      endtask
  
@@ -592,7 +592,7 @@ diff -Nu a/tb/rcal_tb.sv b/tb/rcal_tb.sv
    endclass
  
    // test selection
-@@ -2592,6 +3045,7 @@
+@@ -2630,6 +3083,7 @@
        "reset_start": bench::test_reset_start();
        "idle": bench::test_idle();
        "mixed": bench::test_mixed();

@@ -43,7 +43,6 @@ module rcal_table_writer (
   logic        control_set;
   logic [7:0]  quiet;
   logic [7:0]  quiet_count;
-  logic        quiet_reached;
   logic        quiet_last;
   logic        aborted;
   logic        armed;
@@ -97,8 +96,8 @@ module rcal_table_writer (
     end
   end
 
-  // quiet count, and the last quiet cycle that an armed swap waits for
-  assign quiet_reached = quiet_count >= quiet;
+  // The count of low pt_valid cycles stops only at 255, not at QUIET, so that
+  // it still measures the gap when QUIET is raised during it.
   assign quiet_last = {1'b0, quiet_count} + 9'd1 >= {1'b0, quiet};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,7 +105,7 @@ module rcal_table_writer (
       quiet_count <= '0;
     end else if (pt_valid) begin
       quiet_count <= '0;
-    end else if (!quiet_reached) begin
+    end else if (quiet_count != 8'hff) begin
       quiet_count <= quiet_count + 8'd1;
     end
   end

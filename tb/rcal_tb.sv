@@ -1754,6 +1754,44 @@ module rcal_tb;
         complete_swap();
         settle_credits();
       end
+
+      // QUIET raised from 4 to 126 in an idle gap already longer than 126 cycles. A swap armed then takes hold
+      // in the first cycle after the CONTROL write, long before a count restarted from 4 would reach 126.
+      begin
+        int other;
+        int last_take;
+        int quiet_edge;
+        int control_edge;
+        int status_edge;
+        other = 1 - active_set;
+        set_quiet(4);
+        burst = new_burst();
+        for (int beat = 0; beat < 10; beat++)
+          offer(beat == 0 ? 2 : 0, 4'hf, distinct_beat(), burst);
+        wait_source();
+        last_take = burst_last_take[burst];
+        while (edge_index < last_take + 330)
+          @(posedge clk);
+        quiet_edge = edge_index;
+        set_quiet(126);
+        request_control(other);
+        control_edge = edge_index;
+        reg_read_word(STATUS_ADDRESS, data_word);
+        status_edge = edge_index;
+        swap_after_raised_quiet: assert (data_word[1:0] == {1'b0, 1'(other)})
+          else fail($sformatf("STATUS %h read by edge %0d, %0d edges after a CONTROL write naming set %0d (acknowledged by edge %0d): the swap is not applied, though pt_valid has been low since edge %0d and QUIET was raised to 126 from edge %0d on",
+                              data_word, status_edge, status_edge - control_edge, other, control_edge, last_take, quiet_edge));
+        if (status_edge - quiet_edge >= 126 - 4)
+          fail($sformatf("bench: STATUS read at edge %0d, %0d edges after the QUIET write began, too late to tell a count held at the old QUIET",
+                         status_edge, status_edge - quiet_edge));
+        burst = new_burst();
+        for (int beat = 0; beat < 8; beat++)
+          offer(beat == 0 ? 1 : 0, 4'hf, distinct_beat(), burst, other);
+        drain();
+        $display("swap after a raised QUIET: last beat at edge %0d, QUIET write from edge %0d, CONTROL acknowledged by edge %0d, STATUS read by edge %0d, next burst taken from edge %0d",
+                 last_take, quiet_edge, control_edge, status_edge, burst_first_take[burst]);
+        complete_swap();
+      end
       set_quiet(8);
     endtask
 
