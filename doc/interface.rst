@@ -119,9 +119,11 @@ Points
 
 A beat is taken at a rising edge of ``clk`` at which ``pt_valid`` and
 ``pt_ready`` are both high. The beat carries up to ``LANES`` points, one in
-each lane whose ``pt_mask`` bit is high. A beat whose mask is zero is taken
-and produces no record. While ``pt_valid`` is high and ``pt_ready`` low, the
-source holds the beat unchanged.
+each lane whose ``pt_mask`` bit is high. While ``pt_valid`` is high and
+``pt_ready`` low, the source holds the beat unchanged. The source may drop
+``pt_valid`` before the beat is taken, which withdraws it. A beat whose mask
+is zero is taken, passes the ingress register in one cycle as a beat of one
+grant cycle does, needs no credit and produces no record.
 
 ``pt_ready`` comes from a register and can depend on ``pt_valid`` one cycle
 earlier. It is low while the block is idle and rises in the cycle after
@@ -350,11 +352,14 @@ raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
 and holds them until ``reg_ack`` rises. The block raises ``reg_ack`` with
 ``reg_rdata`` valid (zero for a write). The requester then drops ``reg_req``,
 the block drops ``reg_ack``, and the requester waits for ``reg_ack`` to fall
-before the next request. Only one access is outstanding. An access takes
-about four ``regclk`` cycles when nothing makes it wait. A write takes effect
-at a ``clk`` edge after the first ``regclk`` edge at which ``reg_req`` is
-high and before the ``regclk`` edge at which ``reg_ack`` rises. Which
-``clk`` edge that is depends on the synchronizers between the clocks.
+before the next request. Only one access is outstanding. When nothing makes
+an access wait, ``reg_ack`` is sampled high by the fifth ``regclk`` edge
+after the first edge at which ``reg_req`` is high, and by the sixth for a
+table read. A write takes effect at a ``clk`` edge after the first
+``regclk`` edge at which ``reg_req`` is high and before the ``regclk`` edge
+at which ``reg_ack`` rises. Which ``clk`` edge that is depends on the
+synchronizers between the clocks. ``regclk`` may stop while no access is
+outstanding.
 
 Registers are 32 bits wide and addressed by word. Addresses that the table
 below does not name read as zero and ignore writes.
@@ -383,10 +388,10 @@ below does not name read as zero and ignore writes.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``ACTIVE``: the active set. Bit 1 ``ARMED``: a swap is armed.
-       Bit 2 ``ABORTED``: an access was cut short by a reset of the ``clk``
-       domain; writing 1 clears it, and ``reg_rst_n`` leaves it as it is.
-       Bits 31:3 read as zero.
+     - bit 0 ``ACTIVE``: the active set. Bit 1 ``ARMED``: a swap is armed
+       and not yet applied. Bit 2 ``ABORTED``: an access was cut short by a
+       reset of the ``clk`` domain. Writing 1 clears it. Bits 31:3 read as
+       zero.
    * - 0x0003
      - ``TEMP_REF``
      - RW
@@ -398,6 +403,9 @@ below does not name read as zero and ignore writes.
      - RW
      - none
      - words of the shadow set, see below
+
+``rst_n`` restores every register to its reset value, ``STATUS.ABORTED``
+included, and ``reg_rst_n`` changes none.
 
 A table address has bit 15 set. Bit 11 selects the table (0 saturation, 1
 range), bits 10:9 the bank, bits 8:1 the word and bit 0 the half. Bits 14:12
@@ -417,11 +425,11 @@ set, a swap is armed and ``STATUS.ARMED`` is set. If it names the active set,
 nothing is armed and any armed swap is withdrawn, so repeating a write
 changes nothing.
 
-An armed swap takes hold at the end of the ``QUIET``-th cycle in a row in
-which ``pt_valid`` is low, or of the first such cycle if ``QUIET`` is 0. A
-cycle in which ``pt_valid`` is high starts the count again. ``QUIET`` should
-exceed the longest gap inside a burst, so that one burst is never split
-between the sets.
+An armed swap takes hold at the end of the first cycle, after the arming
+write has taken effect, that completes a run of at least ``QUIET`` cycles in
+a row (at least one) in which ``pt_valid`` is low. ``QUIET`` should exceed
+the longest gap inside a burst, so that one burst is never split between the
+sets.
 
 Let edge ``h`` be the edge at which the swap takes hold, and cycle ``n`` the
 cycle that ends at edge ``n``. The swap is applied at edge ``a``, the first
@@ -453,8 +461,8 @@ set, whatever the credits or bank conflicts do meanwhile.
 
 A ``CONTROL`` write that names the active set again after the swap has taken
 hold withdraws it without a change of set. If the write takes effect at edge
-``w``, ``pt_ready`` is low up to edge ``w + 2``, as if the swap had been
-applied at edge ``w + 1``.
+``w``, ``pt_ready`` is low up to edge ``w + 2``, and from edge ``w + 3`` as
+without a swap.
 
 Collisions
 ----------
@@ -497,12 +505,13 @@ soon as it is asserted. The rest of the domain is cleared at the second
 ``clk`` edge after assertion, through a synchronizer, so that no pin of a
 macro changes between clock edges and no stored table word is disturbed.
 After release the domain leaves reset at the fourth ``clk`` edge, and
-``pt_ready`` rises at the fifth edge if ``pt_valid`` is high. Set 0 becomes
-active, an armed swap is withdrawn, ``QUIET`` and ``TEMP_REF`` return to
-their reset values, the board temperatures read as 0 until ``temp_valid``
-loads them, and the credit count returns to ``CREDITS``. Credits returned
-while the domain is in reset are dropped. Points in the pipeline are lost and
-their records are not sent. The table contents are kept.
+``pt_ready`` rises at the fifth edge if ``pt_valid`` is high. The registers
+return to their reset values (section Register port), so set 0 becomes
+active and an armed swap is withdrawn. The board temperatures read as 0
+until ``temp_valid`` loads them, and the credit count returns to
+``CREDITS``. Credits returned while the domain is in reset are dropped.
+Points in the pipeline are lost and their records are not sent. The table
+contents are kept.
 
 ``reg_rst_n`` clears the ``regclk`` domain. ``reg_ack`` falls as soon as it
 is asserted and stays low, and ``reg_req`` is ignored, until two ``regclk``
@@ -527,7 +536,13 @@ handshake to idle on both sides:
   fourth edge meets the synchronizer of the ``clk`` domain's state and may
   take either outcome. A request taken from the fifth edge on, while the
   ``clk`` domain is in reset, waits and is performed normally once the domain
-  has left reset.
+  has left reset. If ``rst_n`` is asserted again within four ``regclk``
+  periods of the domain leaving reset, a request taken in the first two
+  ``regclk`` edges after the new assertion may instead wait and be performed
+  normally.
+
+An access cut by both resets is dropped, and ``STATUS.ABORTED`` may then be
+set or clear.
 
 .. list-table:: minimum reset lengths
    :header-rows: 1
@@ -544,6 +559,11 @@ handshake to idle on both sides:
      - 40 ns
      - two ``regclk`` periods, in which the ``clk`` side sees the request
        withdrawn (three ``clk`` edges)
+
+Slower clocks are allowed while two ``clk`` periods fit in one ``regclk``
+period. The minimum low time is then two ``clk`` periods plus three
+``regclk`` periods for ``rst_n``, and two ``regclk`` periods for
+``reg_rst_n``.
 
 Both clocks must run while a reset is released. ``test_mode`` high makes both
 resets act directly on every register, for scan test.

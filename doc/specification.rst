@@ -27,9 +27,9 @@ packetizer's record buffer, 64.
 A beat carries up to ``LANES`` points. Each point belongs to the table bank
 ``channel % 4`` and reads one saturation word and one range word from that
 bank of the active table set. Points of one beat that use distinct banks are
-granted in one cycle, so peak throughput is ``LANES`` points per cycle. Each
-further point on a shared bank adds one cycle. A point keeps its lane from
-input to output, and records leave in grant order.
+granted in one cycle, so peak throughput is ``LANES`` points per cycle. A
+beat whose busiest bank holds ``n`` points takes ``n`` cycles. A point keeps
+its lane from input to output, and records leave in grant order.
 
 The calibration replaces a clipped peak by the intensity interpolated from
 pulse width, interpolates the overlap and falloff factors between 16
@@ -237,16 +237,18 @@ the read shares the bank's set mux and read register with the lookups. The
 read register takes the shadow macro's word in the cycle after the issue,
 and the writer samples it two cycles after the issue.
 
-A swap is armed by a ``CONTROL`` write that names the other set. At the end
-of the ``QUIET``-th cycle in a row with ``pt_valid`` low, the writer raises
-its swap hold, and the ingress drops ``pt_ready`` at that same edge. The
-decision includes ``pt_valid`` of the deciding cycle, so a burst that starts
-in that cycle is taken whole with the old set. The swap is applied at the
-first edge at which the hold was already high in the cycle before, the
-ingress register and skid entry are empty and no lookup is in the SRAM stage.
-The empty conditions are needed because a credit stall can hold accepted
-beats for any length of time. Table accesses that arrive while a swap is
-armed wait until it has been applied.
+A swap is armed by a ``CONTROL`` write that names the other set. The writer
+counts the cycles in a row in which ``pt_valid`` is low, and the count stops
+only at 255, so that it measures the whole run even if ``QUIET`` is written
+during it. The edge at which the swap takes hold is given in the rcal
+interface, section Set swap. At that edge the writer raises its swap hold
+and the ingress drops ``pt_ready``. The decision includes ``pt_valid`` of
+the deciding cycle, so a burst that starts in that cycle is taken whole with
+the old set. The swap is applied at the first edge at which the hold was
+already high in the cycle before, the ingress register and skid entry are
+empty and no lookup is in the SRAM stage. The empty conditions are needed
+because a credit stall can hold accepted beats for any length of time. Table
+accesses that arrive while a swap is armed wait until it has been applied.
 
 Clocks
 ------
@@ -411,10 +413,8 @@ pin lies in this domain.
 A reset of one domain alone leaves the other running and returns the
 handshake to idle on both sides. An access is then done once or not at all,
 and one cut short by ``rst_n`` is acknowledged once with ``STATUS.ABORTED``
-set. The rules are given in the rcal interface, section Resets. ``rst_n``
-alone makes set 0 active, withdraws an armed swap, restores ``QUIET``,
-``TEMP_REF`` and the credit count, and loses the points in the pipeline. The
-table contents are kept.
+set. What each reset clears and the rules for an access that a reset cuts
+short are given in the rcal interface, section Resets.
 
 The minimum lengths follow from what each reset must clear. ``rst_n`` must
 last until the core reset has been asserted, at most two ``clk`` periods
