@@ -109,7 +109,7 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.hash
 	@cat $(BUILD_DIR)/reports/global_place.txt
 
 $(BUILD_DIR)/place.hash: $(BUILD_DIR)/global_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/global_place.odb flow/place.tcl flow/check_mode.tcl flow/common.tcl flow/wire_rc.tcl,$(ROUTE_ESTIMATE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REBUFFER_CHAIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/global_place.odb flow/place.tcl flow/legalize.tcl flow/check_mode.tcl flow/common.tcl flow/wire_rc.tcl,$(ROUTE_ESTIMATE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(REBUFFER_CHAIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.hash
 	$(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || { tail -30 $(BUILD_DIR)/place.log; exit 1; }
 	STAGE=place MODE=shift MODE_SDC=$(SDC_SHIFT) $(OPENROAD) flow/check_mode.tcl > $(BUILD_DIR)/place_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/place_shift.log; exit 1; }
@@ -212,16 +212,26 @@ outline-fault:
 tm2-spacing:
 	$(PYTHON_EXE) tests/final_layout/tm2_spacing.py $(FINAL_DIR)/final.gds
 
-# The kit's density rules on a final GDS, which the sign-off command leaves out. The block's fill does
-# not reach the kit's global minimums, so this fails on every revision and stays out of make signoff.
+# The kit's density rules, which the sign-off command leaves out, on a final GDS. The fault case runs
+# them on the stream before fill, which misses them.
 KIT_DRC ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-.PHONY: density
+DENSITY_GDS ?= $(FINAL_DIR)/final.gds
+DENSITY_DIR ?= $(FINAL_DIR)/density
+.PHONY: density density-fault
 density:
-	rm -rf $(FINAL_DIR)/density
-	$(PYTHON_EXE) $(KIT_DRC) --path=$(FINAL_DIR)/final.gds --topcell=$(DESIGN) --run_dir=$(abspath $(FINAL_DIR))/density \
-	  --density_only --density_thr=$(THREADS) > $(FINAL_DIR)/density.log 2>&1 || true
-	@grep -E 'Density %|Violated rules' $(FINAL_DIR)/density.log | sed 's/.*: //'
-	@grep -q 'DRC Check Passed' $(FINAL_DIR)/density.log
+	rm -rf $(DENSITY_DIR)
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(DENSITY_GDS) --topcell=$(DESIGN) --run_dir=$(abspath $(DENSITY_DIR)) \
+	  --density_only --density_thr=$(THREADS) > $(DENSITY_DIR).log 2>&1 || true
+	$(PYTHON_EXE) tests/final_layout/density.py $(DENSITY_DIR) $(DENSITY_DIR).log
+
+# the check must report broken rules, not merely fail
+density-fault:
+	rm -rf $(FINAL_DIR)/density_fault
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(FINAL_DIR)/stream.gds --topcell=$(DESIGN) --run_dir=$(abspath $(FINAL_DIR))/density_fault \
+	  --density_only --density_thr=$(THREADS) > $(FINAL_DIR)/density_fault.log 2>&1 || true
+	! $(PYTHON_EXE) tests/final_layout/density.py $(FINAL_DIR)/density_fault $(FINAL_DIR)/density_fault.log > $(FINAL_DIR)/density_fault.txt
+	cat $(FINAL_DIR)/density_fault.txt
+	grep -q 'rules broken' $(FINAL_DIR)/density_fault.txt
 
 tm2-spacing-fault:
 	mkdir -p $(FINAL_DIR)/tm2_cases
@@ -248,14 +258,14 @@ final-floorplan:
 final-floorplan-faults:
 	CHECK_DB=$(FINAL_DB) CHECK_ROUTED=1 RECORD_EDGE=$(RECORD_EDGE) openroad -no_splash -exit tests/cases/check_floorplan_faults.tcl
 
-final-checks: final-floorplan insertion-delay outline tm2-spacing idle-power final-netlist-compare
-final-check-faults: final-floorplan-faults insertion-delay-fault outline-fault tm2-spacing-fault idle-power-fault
+final-checks: final-floorplan insertion-delay outline tm2-spacing density idle-power final-netlist-compare
+final-check-faults: final-floorplan-faults insertion-delay-fault outline-fault tm2-spacing-fault density-fault idle-power-fault
 
 # Revision B's final layout gets the same own checks, its frozen parts are compared with revision A's,
 # and the pin check's faults run again with the records on the north edge.
 .PHONY: revb-checks revb-check-faults revb-signoff-run
 revb-checks: revb-frozen
-	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing idle-power \
+	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing density idle-power \
 	  FINAL_DIR=$(REVB_DIR) RECORD_EDGE=north
 
 revb-check-faults: revb-frozen-faults

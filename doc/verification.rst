@@ -383,6 +383,11 @@ cannot run, and each has a fault case that must make it fail.
        states, on the GDS
      - a written layout with two such lines 4 um apart, and one 5 um apart
        that must pass
+   * - ``tests/final_layout/density.py``
+     - the kit's density rules, run by the kit's own deck on the final GDS,
+       every rule met but those of TopMetal2, whose fill the specification
+       leaves to the SoC
+     - the same run on the stream before fill
    * - ``tests/idle_power``
      - idle standard-cell power at most 15% of that in the sustained burst,
        both as the rcal specification, section Power, defines them, from two
@@ -392,7 +397,7 @@ cannot run, and each has a fault case that must make it fail.
        cycles after the last beat
 
 ``make signoff`` runs the floorplan check, the insertion delay, outline,
-TopMetal2 and idle power checks on the final database of each revision, the
+TopMetal2, density and idle power checks on the final database of each revision, the
 floorplan check with the records on the north edge for revision B. On a
 routed database the strip density is printed as not judged, because it is a
 target of the first placement, which ``make ci`` checks. In run 13 every own

@@ -13,7 +13,7 @@ revb: $(REVB_DIR)/final.gds
 # Revision A's final database is written by its GDS rule, which therefore stands for it here.
 $(REVB_DIR)/revb.hash: $(BUILD_DIR)/final.gds FORCE
 	$(call stamp,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(REVB_SDC_FUNC) $(SDC_FUNC) eco/revb.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(REVB_REPEATER_SPAN) $(REVB_POINT_MARGIN) $(REVB_DIODE_LENGTH) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
-$(REVB_DIR)/final.gds: $(REVB_DIR)/revb.hash
+$(REVB_DIR)/stream.gds: $(REVB_DIR)/revb.hash
 	BUILD_DIR=$(REVB_DIR) REVB_START=$(BUILD_DIR) SDC_FUNC=$(REVB_SDC_FUNC) $(OPENROAD) eco/revb.tcl > $(REVB_DIR)/revb.log 2>&1 || { tail -30 $(REVB_DIR)/revb.log; exit 1; }
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  -e 's|<map-file>.*</map-file>|<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>|' \
@@ -22,6 +22,7 @@ $(REVB_DIR)/final.gds: $(REVB_DIR)/revb.hash
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(REVB_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_DIR)/stream.log 2>&1 || { tail -20 $(REVB_DIR)/stream.log; rm -f $@; exit 1; }
 	@cat $(REVB_DIR)/reports/revb.txt
+$(eval $(call fill_rule,$(REVB_DIR)))
 
 REVB_PICTURE ?= runs/$(DESIGN)_revb_route.png
 revb-picture: $(REVB_DIR)/final.gds

@@ -62,10 +62,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Metal fill and fill cells come out before any routing and go back at the end.
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-}
+# fill cells come out before any routing and go back at the end
 remove_fillers
 
 # The global router follows every edit from here on, with the routing stage's layers and adjustments.
@@ -598,14 +595,6 @@ set changed [lmap {name signature} $clock_wires {
   expr {[wire_signature [$block findNet $name]] eq $signature ? [continue] : $name}
 }]
 lappend stages "[llength $changed] of [dict size $clock_wires] clock nets with changed wiring [join [lrange $changed 0 9] {, }]"
-
-# Metal fill to the kit's density rules, without TopMetal2, as in the finishing stage.
-density_fill -rules $::env(PLATFORM_DIR)/fill.json
-foreach fill [$block getFills] {
-  if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
-    odb::dbFill_destroy $fill
-  }
-}
 
 # Database, DEF and hand-off views are written before extraction, which drops the router's patches.
 write_db $out/final.odb

@@ -92,7 +92,7 @@ $(REVC_DIR)/routed.odb: $(REVC_DIR)/revc.hash
 # the new cells sized on the routed parasitics and their nets routed again
 $(REVC_DIR)/size.hash: $(REVC_DIR)/routed.odb FORCE
 	$(call stamp,$(REVC_DIR)/routed.odb $(REVC_DIR)/routed_slow.spef $(REVC_DIR)/routed_fast.spef $(REVB_DIR)/final.odb $(REVB_DIR)/final_slow.spef $(REVB_DIR)/final_fast.spef $(REVC_SDC_FUNC) $(SDC_FUNC) eco/revc_size.tcl $(REVC_SCRIPTS) $(GDS_FILES),$(REVC_SIZE_ROUNDS) $(REVC_SIZE_MARGIN) $(REVC_SIZE_FLOOR) $(REVC_SIZE_PASSES) $(REVC_CELL_LIMIT) $(REVC_ROUTE_ADJUST_METAL2) $(REVC_ROUTE_ADJUST_METAL3) $(REVC_ROUTE_ADJUST_UPPER) $(REVC_THREADS) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ECO_HOLD_MARGIN) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
-$(REVC_DIR)/final.gds: $(REVC_DIR)/size.hash
+$(REVC_DIR)/stream.gds: $(REVC_DIR)/size.hash
 	rm -f $(REVC_DIR)/final.odb $(REVC_DIR)/size_*.log $(REVC_DIR)/reports/revc_final_pass*.txt
 	for pass in $$(seq $(REVC_SIZE_PASSES)); do \
 	  $(REVC_ENV) REVC_SIZE_PASS=$$pass REVC_SIZE_ROUNDS=$(REVC_SIZE_ROUNDS) REVC_SIZE_MARGIN=$(REVC_SIZE_MARGIN) REVC_SIZE_FLOOR=$(REVC_SIZE_FLOOR) \
@@ -109,6 +109,7 @@ $(REVC_DIR)/final.gds: $(REVC_DIR)/size.hash
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(REVC_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(REVC_DIR)/stream.log 2>&1 || { tail -20 $(REVC_DIR)/stream.log; rm -f $@; exit 1; }
 	@cat $(REVC_DIR)/reports/revc_final.txt
+$(eval $(call fill_rule,$(REVC_DIR)))
 
 REVC_PICTURE ?= runs/$(DESIGN)_revc_route.png
 revc-picture: $(REVC_DIR)/final.gds
@@ -143,7 +144,7 @@ revc-frozen-faults: $(dir $(REVC_FROZEN_START))final.gds $(dir $(REVC_FROZEN_FIN
 # a final netlist, revision A's as well, the scan outputs stay unknown after reset, since chains end on
 # flops that no reset clears.
 revc-checks: revc-frozen
-	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing idle-power \
+	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing density idle-power \
 	  FINAL_DIR=$(REVC_DIR) RECORD_EDGE=north
 	SCAN_DB=$(REVC_DIR)/final.odb SCAN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt SCAN_DIR=$(REVC_DIR)/scan_shift \
 	  tests/scan_shift/run.sh

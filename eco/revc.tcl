@@ -65,10 +65,7 @@ foreach lane $lanes {
   }
 }
 
-# Metal fill and fill cells come out before any routing and go back at the end.
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-}
+# fill cells come out before any routing and go back at the end
 remove_fillers
 
 # The global router follows every edit from here on, with the routing stage's layers and adjustments.

@@ -146,14 +146,6 @@ set changed [lmap {name signature} $clock_wires {
 }]
 lappend stages "[llength $changed] of [dict size $clock_wires] clock nets with changed wiring [join [lrange $changed 0 9] {, }]"
 
-# Metal fill to the kit's density rules, without TopMetal2, as in the finishing stage.
-density_fill -rules $::env(PLATFORM_DIR)/fill.json
-foreach fill [$block getFills] {
-  if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
-    odb::dbFill_destroy $fill
-  }
-}
-
 # Database, DEF and hand-off views are written before extraction, which drops the router's patches.
 write_db $out/$result.odb
 write_def $out/$result.def

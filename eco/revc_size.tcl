@@ -22,10 +22,7 @@ foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Metal fill and fill cells come out before sizing and routing and go back at the end.
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-}
+# fill cells come out before sizing and routing and go back at the end
 remove_fillers
 
 # the global router follows every edit from here on

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/legalize.tcl
 
 load_stage place
 source flow/wire_rc.tcl
@@ -137,8 +138,7 @@ foreach item $order {
   }
   dict set branches $branch base [list $x [expr {$root_y + 3 * $row_height}]]
 }
-detailed_placement
-
+legalize_in_fences
 set file [open $reports/cts_root.txt w]
 puts $file "distance from the clock root ([format %.2f [microns $root_x]], [format %.2f [microns $root_y]] um), Manhattan"
 dict for {branch entry} $branches {
@@ -393,8 +393,7 @@ foreach net [$block getNets] {
 }
 puts "clock nets split for fanout: $split buffers"
 puts "clock buffers joined fences: [join_fences $areas]"
-detailed_placement
-
+legalize_in_fences
 # latency of a clock pin at each corner, midway between early and late, as the port budgets count it
 proc latency {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -491,7 +490,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set previous $means
   join_fences $areas
-  detailed_placement
+  legalize_in_fences
 }
 set cts_seconds [expr {[clock seconds] - $started}]
 
@@ -560,15 +559,14 @@ set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 join_fences $areas
-detailed_placement
+legalize_in_fences
 estimate_parasitics -placement
 set_case_analysis 0 $test_pins
 lappend stages [timing_line "after setup repair"]
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 puts "repair buffers joined fences: [join_fences $areas]"
-detailed_placement
-
+legalize_in_fences
 # The cells are not mirrored for wire length here. optimize_mirroring mirrored one or the other of
 # two chained clock delay buffers on the same database depending on the size of the process
 # environment, and every later stage followed.

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/legalize.tcl
 
 # Parasitics are extracted in a session of their own, as sign-off extracts them, and scaled to each
 # corner as the finishing stage does: extraction drops the router's patches, which the later detailed
@@ -121,7 +122,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+legalize_in_fences
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -16,16 +16,6 @@ set ::clock_tree_built 1
 source_sdc $::env(SDC_FUNC)
 set block [block]
 
-# Metal fill to the kit's density rules. TopMetal2 is left to the SoC, so its fill is taken out again.
-if {$::env(METAL_FILL)} {
-  density_fill -rules $::env(PLATFORM_DIR)/fill.json
-  foreach fill [$block getFills] {
-    if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
-      odb::dbFill_destroy $fill
-    }
-  }
-}
-
 # Database, DEF and hand-off views are written before extraction, which drops the router's patches.
 write_db $out/final.odb
 write_def $out/final.def

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/legalize.tcl
 
 set start [clock seconds]
 load_stage global_place
@@ -26,7 +27,7 @@ proc functional_line {stage} {
 
 proc legalize {} {
   set joined [join_fences $::areas]
-  detailed_placement
+  legalize_in_fences
   estimate_parasitics -placement
   return $joined
 }

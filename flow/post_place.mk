@@ -20,14 +20,13 @@ ECO_HOLD_MARGIN ?= 0.02
 ECO_CLOCK_SLEW ?= 0.20
 
 # finishing
-METAL_FILL ?= 1
 GDS_FILES ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 KLAYOUT ?= klayout
 # The SRAM's layout leaves some of its own cells empty.
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 export CTS_SEGMENT_LENGTH CTS_TAP_SINKS CTS_ENABLE_DELAY CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
-export ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_REPAIR ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_ITERATIONS ROUTE_REPAIR_ROUNDS METAL_FILL
+export ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_REPAIR ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_ITERATIONS ROUTE_REPAIR_ROUNDS
 export ECO_HOLD_MARGIN ECO_CLOCK_SLEW
 
 .PHONY: cts route eco finish
@@ -38,20 +37,20 @@ eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb $(SDC_FUNC) FORCE
-	$(call stamp,$(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) flow/cts.tcl flow/common.tcl flow/wire_rc.tcl,$(CTS_SEGMENT_LENGTH) $(CTS_TAP_SINKS) $(CTS_ENABLE_DELAY) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.tsv $(SDC_FUNC) flow/cts.tcl flow/legalize.tcl flow/common.tcl flow/wire_rc.tcl,$(CTS_SEGMENT_LENGTH) $(CTS_TAP_SINKS) $(CTS_ENABLE_DELAY) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIB_FAST) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || { tail -30 $(BUILD_DIR)/cts.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/cts.txt
 
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/cts.odb $(SDC_FUNC) flow/route.tcl flow/common.tcl flow/wire_rc.tcl,$(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_REPAIR) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN))
+	$(call stamp,$(BUILD_DIR)/cts.odb $(SDC_FUNC) flow/route.tcl flow/legalize.tcl flow/common.tcl flow/wire_rc.tcl,$(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_REPAIR) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN))
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/route.txt
 
 # Slew, capacitance and hold repaired on extracted parasitics, and the touched nets routed again.
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/eco.tcl flow/common.tcl flow/wire_rc.tcl,$(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/eco.tcl flow/legalize.tcl flow/common.tcl flow/wire_rc.tcl,$(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco_extract.log 2>&1 || { tail -30 $(BUILD_DIR)/eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || { tail -30 $(BUILD_DIR)/eco.log; exit 1; }
@@ -59,8 +58,8 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 
 # The stream reads the LEFs named in its own technology file, so that vias and pins survive from any folder.
 $(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/eco.odb $(SDC_FUNC) flow/finish.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(METAL_FILL) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
+	$(call stamp,$(BUILD_DIR)/eco.odb $(SDC_FUNC) flow/finish.tcl flow/common.tcl flow/wire_rc.tcl $(GDS_FILES),$(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+$(BUILD_DIR)/stream.gds: $(BUILD_DIR)/finish.hash
 	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || { tail -30 $(BUILD_DIR)/finish.log; exit 1; }
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  -e 's|<map-file>.*</map-file>|<map-file>$(abspath $(PLATFORM_DIR)/sg13g2.map)</map-file>|' \
@@ -69,3 +68,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/stream.log 2>&1 || { tail -20 $(BUILD_DIR)/stream.log; rm -f $@; exit 1; }
 	@cat $(BUILD_DIR)/reports/final.txt
+
+# Activ and metal fill on each revision's stream, to the kit's density rules
+define fill_rule
+$(1)/fill.hash: $(1)/stream.gds FORCE
+	$$(call stamp,$(1)/stream.gds $(1)/final.def flow/fill.py,)
+$(1)/final.gds: $(1)/fill.hash
+	$$(PYTHON_EXE) flow/fill.py $$(DESIGN) $(1)/stream.gds $(1)/final.def $$@ $(1)/reports/fill.txt > $(1)/fill.log 2>&1 \
+	  || { tail -20 $(1)/fill.log; rm -f $$@; exit 1; }
+	@cat $(1)/reports/fill.txt
+endef
+$(eval $(call fill_rule,$(BUILD_DIR)))

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/legalize.tcl
 
 load_stage cts
 source flow/wire_rc.tcl
@@ -43,7 +44,7 @@ if {$::env(ROUTE_REPAIR)} {
   unset_case_analysis $test_pins
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 2
-  detailed_placement
+  legalize_in_fences
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   set_case_analysis 0 $test_pins
   estimate_parasitics -global_routing
