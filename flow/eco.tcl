@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
 }
 
 # The global router follows every edit from here on. Clock pins whose slew at the slow corner is over
-# ECO_CLOCK_SLEW get the next larger driver. Sign-off
+# ECO_CLOCK_SLEW, or whose clock arrives after ECO_CLOCK_LATENCY, 50 ps inside the specification's
+# insertion limit, get the next larger driver. Sign-off
 # holds clock-pin slew at the typical corner to 150 ps, and the typical corner reads 0.71 times the
 # slow one here, so 0.20 ns at the slow corner keeps about 8 ps of margin. The read registers of a
 # channel are strung along the macro pins, so some leaf nets are long.
@@ -60,7 +61,7 @@ global_route -start_incremental
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set upsized {}
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
-  if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SLEW)} {
+  if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SLEW) && [get_property $pin arrival_max_rise] <= $::env(ECO_CLOCK_LATENCY)} {
     continue
   }
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
@@ -70,7 +71,7 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_C
     lappend upsized [get_full_name $driver]
   }
 }
-lappend stages "[llength $upsized] clock buffers upsized for slew: [join $upsized {, }]"
+lappend stages "[llength $upsized] clock buffers upsized for slew or latency: [join $upsized {, }]"
 
 # a macro output over its capacitance limit gets a buffer beside its pin
 tee -quiet -variable messages {report_check_types -max_capacitance -violators}

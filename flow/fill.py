@@ -95,8 +95,8 @@ def tiled_fill(number, free):
         squares -= corners
     # Only a piece more than 5 um across is cut, and only across the direction in which it is.
     limit = 5 * UNIT + 1
-    narrow = squares.with_bbox_width(0, limit)
-    low = squares.with_bbox_height(0, limit)
+    narrow = squares.with_bbox_width(0, limit, False)
+    low = squares.with_bbox_height(0, limit, False)
     pieces = (narrow & low) + ((narrow - low) - rows) + ((low - narrow) - columns) \
         + ((squares - narrow - low) - rows - columns)
     top.shapes(layout.layer(number, 22)).insert(pieces)
@@ -149,12 +149,13 @@ density("Activ", shapes(1, {0, 20}), activ_fill)
 drawn = shapes(8, {0, 2})
 density("Metal1", drawn, tiled_fill(8, inside - drawn.sized(um(0.5)) - logic))
 
-# Metal2 to Metal4 outside the macros, which block them and whose layout stays as the kit gives it,
-# 0.6 um from the wires.
+# Metal2 to Metal4 outside the macros, which block them and whose layout stays as the kit gives it.
+# Metal2 and Metal3 carry most of the signal wiring and reach the kit's minimum of 35% only with their
+# fill 0.45 um from the wires, just over the kit's 0.42 um. Metal4 keeps 0.6 um.
 macros_grown = macros.sized(um(1.0))
-for name, number in [("Metal2", 10), ("Metal3", 30), ("Metal4", 50)]:
+for name, number, space in [("Metal2", 10, 0.45), ("Metal3", 30, 0.45), ("Metal4", 50, 0.6)]:
     drawn = shapes(number, {0, 2})
-    density(name, drawn, tiled_fill(number, inside - drawn.sized(um(0.6)) - macros_grown))
+    density(name, drawn, tiled_fill(number, inside - drawn.sized(um(space)) - macros_grown))
 
 # Metal5 carries the grid and long wires over the whole block, macros included. Tiled fill would take
 # it over the kit's global maximum of 60% there, so it gets spaced squares. TopMetal1 takes larger

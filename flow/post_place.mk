@@ -18,6 +18,7 @@ ROUTE_REPAIR_ROUNDS ?= 3
 # ECO on the routed database
 ECO_HOLD_MARGIN ?= 0.02
 ECO_CLOCK_SLEW ?= 0.20
+ECO_CLOCK_LATENCY ?= 2.95
 
 # finishing
 GDS_FILES ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
@@ -27,7 +28,7 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 
 export CTS_SEGMENT_LENGTH CTS_TAP_SINKS CTS_ENABLE_DELAY CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ROUTE_REPAIR ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_ITERATIONS ROUTE_REPAIR_ROUNDS
-export ECO_HOLD_MARGIN ECO_CLOCK_SLEW
+export ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_LATENCY
 
 .PHONY: cts route eco finish
 
@@ -50,7 +51,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 
 # Slew, capacitance and hold repaired on extracted parasitics, and the touched nets routed again.
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/eco.tcl flow/legalize.tcl flow/common.tcl flow/wire_rc.tcl,$(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+	$(call stamp,$(BUILD_DIR)/route.odb $(SDC_FUNC) flow/eco.tcl flow/legalize.tcl flow/common.tcl flow/wire_rc.tcl,$(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_LATENCY) $(ROUTE_ITERATIONS) $(ROUTE_REPAIR_ROUNDS) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco_extract.log 2>&1 || { tail -30 $(BUILD_DIR)/eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || { tail -30 $(BUILD_DIR)/eco.log; exit 1; }
