@@ -9,12 +9,10 @@ over a credit link. It is one flat hard block on IHP SG13G2, 2,233.44 by
 1,595.16 um, with the pipeline on ``clk`` at 140 MHz and a table register
 port on ``regclk`` at 50 MHz, asynchronous to it. Two revisions are
 delivered. Revision A is built from the RTL. The delivered database is
-that of run 13, the flow of release 1.1 rebuilt from a clean checkout. It
-has the floorplan, pins, grid and placement of run 08, on whose final
-database the pin, clock and port figures here were measured. From the
-clock tree on it differs from run 08, since the clock tree stage no longer
-mirrors cells, and the drop, the clock means and the port register spread
-given here for run 13 come from its sign-off. Revision B is a script on
+that of run 17, laid out from the RTL of commit 72f7841 with the same
+floorplan, pin and grid scripts as run 08, but with a new placement and
+clock tree. A figure here that names an earlier run was measured on that
+run's final database and not again on run 17's. Revision B is a script on
 revision A's routed database that moves the record and credit pins to the
 north edge and tightens two budgets. The clock tree, macros, power grid and register
 port logic of revision B are those of revision A, so everything below but the
@@ -150,8 +148,10 @@ change, but a consumer that counts clipped records sees a few more of them,
 and the mean reflectivity rises by about half an LSB in range bins 0 to 11. Timing views, supply hook-up, feed points and scan are those of
 revision B, with revision C's own views in ``build/rcal_revc/views``.
 
-Revision C's ECO repeats: a rebuild from the release commit gives the
-database that release 1.2 signed off, checksum for checksum (run 16).
+Revision C is not signed off on run 17's revision B. Its sizing stage ends
+at -0.076 ns of setup slack into the record registers, and make stops
+there. The release 1.2 database of revision C was built on the earlier
+revision A.
 
 Supply
 ------
@@ -526,11 +526,59 @@ given in the rcal interface, sections Register port and Set swap.
 Left to the chip
 ----------------
 
-The finishing stage fills Metal1 to TopMetal1 by the flow's density fill
-and takes TopMetal2 fill out again, so the block carries fill on every layer
-but TopMetal2. The kit's density rules were not run on the block, because the
-sign-off DRC leaves them out. Density over windows that straddle the block's
-edge, and TopMetal2 fill over the block, are the chip's.
+Each revision's stream is filled after the finishing stage by
+``flow/fill.py``. Activ fill stands outside the cells, Metal1 fill over fill
+cells and outside the rows, and the fill of Metal2 to Metal5 and TopMetal1
+wherever the layer's own shapes and the macros leave room. Fill on Metal2
+and Metal3 stands 0.45 um from their wires and on the other metals 0.6 um
+or more. The fill is not in the DEF, the abstract LEF or the extracted
+parasitics, so its load on the wires is in no timing figure.
+
+With its fill each of revisions A and B meets every density rule of the kit
+on its own (``make density`` on the final GDS, run 17), except the global
+minimum of TopMetal2 (TM2.c), which the block leaves empty for the SoC.
+Revision C was not streamed in run 17.
+
+.. list-table:: global densities with fill, as the fill stage reports them, run 17
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - layer
+     - kit's range
+     - revision A
+     - revision B
+   * - Activ
+     - 35% to 55%
+     - 36.9%
+     - 36.8%
+   * - Metal1
+     - 35% to 60%
+     - 40.6%
+     - 40.5%
+   * - Metal2
+     - 35% to 60%
+     - 36.8%
+     - 36.5%
+   * - Metal3
+     - 35% to 60%
+     - 35.9%
+     - 35.6%
+   * - Metal4
+     - 35% to 60%
+     - 43.4%
+     - 42.9%
+   * - Metal5
+     - 35% to 60%
+     - 46.0%
+     - 45.6%
+   * - TopMetal1
+     - 25% to 70%
+     - 43.2%
+     - 43.2%
+
+The 800 um windows inside the block meet the kit's local limits on every
+layer. TopMetal2 fill over the block, and the windows that straddle the
+block's edge, are the chip's.
 
 The block passes the antenna check on its own (run 08), but the abstract
 LEF carries no antenna areas. Every input pin drives a buffer just inside

@@ -227,3 +227,33 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, DRC 0, LVS clean
      - 853,203
+   * - 17_quiet_and_fill, revision A
+     - 72f7841
+     - whole flow and fill in one working tree, sign-off with ``--record``
+       and ``--release``
+     - +0.128 (extracted)
+     - 0.00
+     - +0.045 (extracted), +0.006 in mode shift
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 836,907
+   * - 17_quiet_and_fill, revision B
+     - 72f7841
+     - ECO on revision A's routed database and fill, sign-off with
+       ``--record`` and ``--release``
+     - +0.128 (extracted)
+     - 0.00
+     - +0.045 (extracted), +0.008 in mode shift
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 846,229
+   * - 17_quiet_and_fill, revision C
+     - 72f7841 and the patch of revision C
+     - ECO on revision B's routed database, four sizing passes, stopped
+       short
+     - -0.076 (extracted, into the record registers)
+     - -0.15
+     - +0.045 (extracted)
+     - 0
+     - 0 router markers, not streamed
+     - not measured
