@@ -304,12 +304,60 @@ foreach net [lsort -unique $boundary] {
 
 legalize_new_cells
 
-# Two rounds of repair, each on the legalized cells of the round before.
+# Two rounds of repair, each on the legalized cells of the round before. Setup repair strung up to 13
+# rebuffer cells one behind another on a boundary net, which legalization then scattered within
+# 100 um of the old driver, and that string alone took 1.5 ns once routed. Every new rebuffer cell
+# driven by another is removed, so that the first of each string drives its loads, and the round
+# then repairs again by sizing alone. The loads move to the removed cell's input net by hand,
+# since remove_buffers stops the incremental global router here with GRT-0703.
+proc chained_rebuffers {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] || ![string match rebuffer* $name]} {
+      continue
+    }
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {![dict exists $::before $driver_name] && [string match rebuffer* $driver_name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+proc remove_chained {names} {
+  foreach name $names {
+    set inst [$::block findInst $name]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set source [$input getNet]
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
   lappend stages [record_line "round $round, placed, estimate"]
   repair_timing -setup -setup_margin $::env(REVC_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
   lappend stages [record_line "round $round, repaired, estimate"]
+  set chained [chained_rebuffers]
+  if {[llength $chained] > 0} {
+    remove_chained $chained
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(REVC_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering
+    lappend stages [record_line "round $round, [llength $chained] chained rebuffers removed"]
+  }
   legalize_new_cells
 }
 foreach inst [$block getInsts] {
