@@ -321,8 +321,8 @@ The rcal specification and the rcal interface include every fix.
      - Bench ``test=rounding`` on the patched copy, sign-off ``equiv``
        against the patched RTL, ``tests/netlist_compare`` against the
        truncating RTL (run 14). Setup into the record registers' changed
-       bits, missed by 0.901 ns in run 14, is met with 0.080 ns in run 16,
-       and missed by 0.076 ns on the new revision B of run 17.
+       bits, missed by 0.901 ns in run 14, is met with 0.080 ns in run 16
+       and with 0.177 ns on the new revision B in run 18.
    * - C1
      - high
      - The first change proposed, ``intensity = max(recovered, peak)`` for a

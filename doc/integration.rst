@@ -7,16 +7,18 @@ points per cycle, calibrates them against per-channel tables held in 16 SRAM
 macros, and sends one 48-bit record per point to the point-cloud packetizer
 over a credit link. It is one flat hard block on IHP SG13G2, 2,233.44 by
 1,595.16 um, with the pipeline on ``clk`` at 140 MHz and a table register
-port on ``regclk`` at 50 MHz, asynchronous to it. Two revisions are
-delivered. Revision A is built from the RTL. The delivered database is
-that of run 17, laid out from the RTL of commit 72f7841 with the same
-floorplan, pin and grid scripts as run 08, but with a new placement and
-clock tree. A figure here that names an earlier run was measured on that
-run's final database and not again on run 17's. Revision B is a script on
-revision A's routed database that moves the record and credit pins to the
-north edge and tightens two budgets. The clock tree, macros, power grid and register
-port logic of revision B are those of revision A, so everything below but the
-record pins and those two budgets holds for both.
+port on ``regclk`` at 50 MHz, asynchronous to it. Three revisions are
+delivered. Revision A is built from the RTL. The delivered database is that
+of run 17, laid out from the RTL of commit 72f7841 with the same floorplan,
+pin and grid scripts as run 08, but with a new placement and clock tree, and
+rebuilt bit for bit from a clean checkout in run 18. The measured figures
+below name the run whose final database they come from, run 17 for revisions
+A and B and run 18 for revision C. Revision B is a script on revision A's
+routed database that moves the record and credit pins to the north edge and
+tightens two budgets. The clock tree, macros, power grid and register port
+logic of revision B are those of revision A, so everything below holds for
+both unless it names a revision. Revision C is an ECO on revision B that
+rounds the reflectivity, described under Pins below.
 
 Pins
 ----
@@ -27,7 +29,7 @@ Revision A
 Every signal pin is a 0.2 by 0.8 um rectangle on the die edge, on Metal3 at
 the west and east edges and on Metal2 at the south edge. The extents below
 are the outer edges of the first and last pin of each group, measured on the
-final database of run 08 by a query of its block terminals. Pins of a group
+final database of run 17 by a query of its block terminals. Pins of a group
 are in bus order, bit 0 first, from south to north on the west and east
 edges and from west to east on the south edge.
 
@@ -99,11 +101,12 @@ rectangles on Metal4 at a 4.32 um pitch, and they run from x = 1,340.54 um,
 just east of 60% of the die width (1,340.06 um), to x = 2,200.42 um, short
 of the core's east end at 2,223.36 um. The ECO places them in the order of
 the registers behind them from west to east, not in bus order, so the SoC
-must take each pin's position from the abstract LEF. In the database of run
-13 the four ``rec_credit`` pins come first, then the four ``rec_valid`` pins,
-then the 192 ``rec_data`` pins.
+must take each pin's position from the abstract LEF. In the final database
+of run 17 the four ``rec_credit`` pins come first, then the four
+``rec_valid`` pins, each group in bus order, then the 192 ``rec_data``
+pins. Revision C of run 18 has the same pins.
 
-.. list-table:: revision B record pins, run 13
+.. list-table:: revision B record pins, run 17
    :header-rows: 1
    :widths: 34 8 10 22 10 16
 
@@ -148,10 +151,9 @@ change, but a consumer that counts clipped records sees a few more of them,
 and the mean reflectivity rises by about half an LSB in range bins 0 to 11. Timing views, supply hook-up, feed points and scan are those of
 revision B, with revision C's own views in ``build/rcal_revc/views``.
 
-Revision C is not signed off on run 17's revision B. Its sizing stage ends
-at -0.076 ns of setup slack into the record registers, and make stops
-there. The release 1.2 database of revision C was built on the earlier
-revision A.
+The delivered revision C is that of run 18, an ECO on run 17's revision B.
+Its setup slack into the record registers is +0.177 ns at the slow corner,
+and the worst path of the block is revision B's, with +0.128 ns.
 
 Supply
 ------
@@ -163,7 +165,7 @@ They run over the whole core, macros included. TopMetal2 holds no shape of
 the block and is left to the SoC, whose east-west TopMetal2 straps feed the
 block through TopVia2 wherever they cross a TopMetal1 strap of their own net.
 
-.. list-table:: supply pins, both revisions
+.. list-table:: supply pins, every revision, runs 17 and 18
    :header-rows: 1
    :widths: 10 12 12 36 18 12
 
@@ -206,26 +208,42 @@ The specification's limit is 3% of the supply per rail for the whole chip,
 and the drops of the SoC grid and the block grid add, so the 3% is shared
 between the two levels. Sign-off measured the block's own part at the
 typical corner (1.2 V), fed at the points above, at the block's power in the
-sustained burst of the rcal specification (section Power), 156.59 mW in
-run 13. This is the block's highest steady current.
+sustained burst of the rcal specification (section Power), 156.0 mW for
+revision A in run 17. This is the block's highest steady current.
 
-.. list-table:: static drop per rail, revision A, run 13
+.. list-table:: static drop per rail, runs 17 (A and B) and 18 (C)
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 16 36 36
 
    * - rail
+     - revision
      - block grid, from the feed points to the cells
      - left to the SoC, from the supply to the feed points
    * - ``VDD``
-     - 0.131% (1.57 mV)
-     - 2.869%
+     - A
+     - 0.149% (1.78 mV)
+     - 2.851%
    * - ``VSS``
-     - 0.123% (1.47 mV)
-     - 2.877%
+     - A
+     - 0.107% (1.29 mV)
+     - 2.893%
+   * - ``VDD``
+     - B and C
+     - 0.221% (2.65 mV)
+     - 2.779%
+   * - ``VSS``
+     - B and C
+     - 0.108% (1.30 mV)
+     - 2.892%
 
-Revision B has the same grid and feed points and adds 535 buffers and 268
-antenna diodes on the record and credit wires. Its drop, judged by its own
-sign-off in the same run, is given in the README.
+Revision B has the same grid and feed points and adds 538 buffers and 278
+antenna diodes on the record and credit wires, 276 of the diodes placed with
+the buffers and 2 by the router's antenna repair. Its sign-off takes
+158.3 mW in the same burst, and its worst ``VDD`` drop lies in the north of
+the east strip, at x 2,089.89 and y 1,436.57 um. Revision C adds 269 cells
+and 30 diodes to revision B's output stage, draws 158.6 mW, and gives the
+same drop to within 0.001%. The SoC's grid must meet the smaller share of
+the revision it carries.
 
 Clocks
 ------
@@ -236,7 +254,7 @@ inside. The ``clk`` tree is a scripted trunk from a root at the south end of
 the spine, with seven branch clock gates beside the root and one ungated
 branch. ``regclk`` has a small local tree at the register port.
 
-The insertion delays below were measured on the final database of run 08
+The insertion delays below were measured on the final database of run 17
 with its extracted parasitics (nominal for the typical corner, capacitance
 scaled by 1.12 for slow and 0.88 for fast) in OpenSTA, one corner per
 session, as the latency of each register's clock pin midway between its
@@ -245,7 +263,7 @@ SRAM macros, as the port budgets count it, and
 the port registers are those reached from an input pin or reaching an
 output pin of the functional ports (718 on ``clk``, 83 on ``regclk``).
 
-.. list-table:: clock insertion delay, run 08 (ns)
+.. list-table:: clock insertion delay, revision A, run 17 (ns)
    :header-rows: 1
    :widths: 14 14 36 36
 
@@ -255,43 +273,50 @@ output pin of the functional ports (718 on ``clk``, 83 on ``regclk``).
      - port registers, least to most
    * - ``clk``
      - slow
-     - 2.353
-     - 2.214 to 2.781
+     - 2.344
+     - 2.195 to 2.756
    * - ``clk``
      - typical
-     - 1.490
-     - 1.405 to 1.737
+     - 1.483
+     - 1.395 to 1.723
    * - ``clk``
      - fast
-     - 1.017
-     - 0.960 to 1.183
+     - 1.012
+     - 0.950 to 1.176
    * - ``regclk``
      - slow
-     - 0.477
-     - 0.470 to 0.485
+     - 0.479
+     - 0.466 to 0.501
    * - ``regclk``
      - typical
-     - 0.296
-     - 0.291 to 0.301
+     - 0.297
+     - 0.290 to 0.310
    * - ``regclk``
      - fast
-     - 0.195
-     - 0.191 to 0.199
+     - 0.197
+     - 0.192 to 0.205
 
-In the sign-off of run 13 the means of ``clk`` are 2.372, 1.501 and
-1.025 ns at the slow, typical and fast corners, and the port registers lie
-within 0.452 ns of the mean at the slow corner. Revision B keeps this tree
-wire for wire. Its sign-off in run 13 gives means of 2.375, 1.504 and
-1.026 ns and a spread of 0.449 ns. The slow mean is 3 ps later with the
-same clock wires, most likely from the coupling of the new wires beside
-them, which the extraction counts. That cause was not traced.
+The sign-off of run 17 gives the same means to within 1 ps. Revision B keeps
+this tree wire for wire, and none of its 1,661 clock nets has changed
+wiring. Its sign-off in run 17 gives ``clk`` means of 2.351, 1.487 and 1.014
+ns at the slow, typical and fast corners, with the port registers within
+0.405 ns of the mean at the slow corner, and the sign-off of revision C in
+run 18 gives 2.352, 1.488 and 1.014 ns and 0.404 ns. The slow mean of
+revision B is 7.5 ps later than revision A's with the same clock wires. In
+its typical extraction 204 of the clock nets carry 0.39 pF more than in
+revision A's, 0.26 pF of it on the trunk and taps of the output stage, so
+the delay comes from the coupling of the new record wires that run beside
+them. The ``regclk`` figures of all three revisions are the same.
 
 The latest port registers are the branch gates' enable registers, which
 sample ``pt_valid`` and are clocked 0.35 ns after the rest by design. At the
-slow corner of run 08 every port register lies within 0.427 ns of the mean, against
-the 0.5 ns that sign-off allows. The block's own check of the
-specification's 3.0 ns limit (``tests/final_layout``) counts the latest
-arrival at any clock pin, and gave 2.920 ns at the slow corner in run 08.
+slow corner of run 17 every port register of revision A lies within
+0.412 ns of the mean, the latest being lane 0's enable register at
+2.756 ns, against the 0.5 ns that sign-off allows. The block's own check of
+the specification's 3.0 ns limit (``tests/final_layout``) counts the latest
+arrival at any clock pin. Measured in the same way, that arrival is 2.987 ns
+at the slow corner in each revision (runs 17 and 18), which leaves 13 ps
+below the limit.
 
 Port budgets and the mean arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,9 +395,9 @@ Scan
 Full scan is inserted in the layout flow, so the chains exist only in the
 final netlist and not in the synthesized one. Every chain runs from
 ``scan_in[i]`` to ``scan_out[i]`` through the scan inputs of its flops and
-keeps to one clock. The lengths below were traced on the final databases of
-run 08 and of a development build of the revision B script, which agree,
-and revision B keeps every flop and the scan paths from them.
+keeps to one clock. The lengths below were traced from pin to pin through
+the scan inputs on the final databases of run 17 (revisions A and B) and
+run 18 (revision C), which agree.
 
 .. list-table:: scan chains
    :header-rows: 1
@@ -399,8 +424,12 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 25 MHz
 (40 ns), which is the mode ``shift`` of ``constraints/rcal_shift.sdc``. Its
 scan inputs and outputs carry 10 ns budgets from the mean arrival, and the
 functional ports are held by the tester with the same budgets. A full load
-of the longest chain takes 686 shift cycles, 27.44 us. Run 08 closed shift
-timing with +24.159 ns of setup slack and +0.062 ns of hold slack. While
+of the longest chain takes 686 shift cycles, 27.44 us. In the sign-off of
+run 17, revision A closes shift timing with +24.380 ns of setup slack, on a
+recovery check, and +0.006 ns of hold slack, on the removal check from
+``rst_n`` to its port synchronizer at the fast corner. The least hold check
+of a data pin has +0.066 ns. Revisions B and C have +0.008 ns on the same
+removal check (runs 17 and 18). While
 ``scan_en`` is high every clock gate passes its clock and no SRAM macro is
 enabled, so shifting writes no table. The macros are not in any chain.
 
@@ -433,16 +462,22 @@ with several corners loaded the fast model takes the slow clock-to-output.
        no driving cell of the block's own constraints is folded into the
        arcs. The SoC's drivers and loads time the pins instead. The shift
        mode and the paths between ``clk`` and ``regclk`` are not in it. In
-       the model that run 08's finishing stage wrote by the same command,
-       setup and hold at each input are single values taken at an ideal
-       input transition, and the clock pins give only the least and largest
-       clock tree delay, whose least is an SRAM clock pin, not the mean
-       that the budgets count from.
+       the slow model that the same command writes from the final database
+       of run 17, setup and hold at each input are single values taken at
+       an ideal input transition, and the clock pins give only the least
+       and largest clock tree delay. At ``clk`` these are 1.915 and
+       2.813 ns for a rising edge, and the least is an SRAM clock pin, not
+       the mean of 2.344 ns that the budgets count from.
    * - abstract LEF
      - ``.lef``
-     - The pins and supply straps above, and obstructions over the whole
-       block on Metal1 to TopMetal1, up to y = 1,584.45 um in run 08's
-       abstract. TopMetal2 is free. The pins carry no antenna areas.
+     - The pins and supply straps above, and on each of Metal1 to
+       TopMetal1 one obstruction over the extent of the block's own
+       shapes. In revision A's abstract of run 17 it ends at
+       y = 1,584.45 um, the top of the ``VSS`` straps, and leaves a strip
+       along the north edge free. In the abstracts that the same command
+       writes for revisions B and C (runs 17 and 18) it reaches the north
+       edge, where the record pins lie. TopMetal2 is free. The pins carry
+       no antenna areas.
    * - SPEF
      - ``_typ.spef``, ``_slow.spef``, ``_fast.spef``
      - The kit's nominal extraction rules for typical, and the same
@@ -464,16 +499,17 @@ with several corners loaded the fast model takes the slow clock-to-output.
 Margins at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block, the worst hold slack of revision A is +0.030 ns at the fast
-corner (run 08). Every port is timed for hold with a minimum input and
-output delay of 0 ns from the mean arrival. The SoC's data into rcal may
-therefore change no earlier than rcal's mean arrival, and since rcal's
-outputs are held only until that instant, the SoC's capture paths from rcal
-must need no hold beyond it. The slack left on the port paths beyond
-the budgets, measured on the final database of run 08 in the same sessions
-as the insertion delays, is the margin that the SoC may draw on.
+Inside the block, the worst hold slack of revision A in the functional mode
+is +0.045 ns at the fast corner (sign-off of run 17). Every port is timed
+for hold with a minimum input and output delay of 0 ns from the mean
+arrival. The SoC's data into rcal may therefore change no earlier than
+rcal's mean arrival, and since rcal's outputs are held only until that
+instant, the SoC's capture paths from rcal must need no hold beyond it. The
+slack left on the port paths beyond the budgets, measured on the final
+database of run 17 in the same sessions as the insertion delays, is the
+margin that the SoC may draw on.
 
-.. list-table:: port path slack beyond the budgets, revision A, run 08 (ns)
+.. list-table:: port path slack beyond the budgets, revision A, run 17 (ns)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -481,32 +517,58 @@ as the insertion delays, is the margin that the SoC may draw on.
      - setup, slow corner
      - hold, fast corner
    * - ``pt_valid``, ``pt_mask``, ``pt_data`` in
-     - 0.843
-     - 0.157
+     - 1.010
+     - 0.162
    * - ``pt_ready`` out
-     - 3.355
-     - 0.178
+     - 3.214
+     - 0.214
    * - ``rec_valid``, ``rec_data`` out
-     - 2.849
-     - 0.105
+     - 2.883
+     - 0.095
    * - ``rec_credit`` in
-     - 2.389
-     - 0.137
+     - 2.692
+     - 0.165
    * - ``temp_valid``, ``temp_data`` in
-     - 1.619
-     - 0.137
+     - 1.775
+     - 0.123
    * - register port in
-     - 7.783
-     - 0.126
+     - 7.488
+     - 0.131
    * - register port out
-     - 9.971
-     - 0.146
+     - 9.748
+     - 0.149
 
 Revision B sets 3.71 ns instead of 2.86 ns at the point inputs and 3.57 ns
 instead of 2.86 ns at the record outputs, in
-``constraints/rcal_revb_func.sdc``, and keeps every other budget. Its port
-margins are not given here. They are to be taken from the sign-off of its
-final database.
+``constraints/rcal_revb_func.sdc``, and keeps every other budget. Measured
+in the same way on the final databases of runs 17 and 18, revisions B and C
+differ from revision A on the ports below and keep revision A's margins on
+the others to within 9 ps.
+
+.. list-table:: port path slack beyond the budgets, revisions B (run 17) and C (run 18) (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - B, setup, slow corner
+     - B, hold, fast corner
+     - C, setup, slow corner
+     - C, hold, fast corner
+   * - ``pt_valid``, ``pt_mask``, ``pt_data`` in
+     - 0.152
+     - 0.165
+     - 0.151
+     - 0.165
+   * - ``rec_valid``, ``rec_data`` out
+     - 0.860
+     - 0.242
+     - 0.855
+     - 0.246
+   * - ``rec_credit`` in
+     - 1.130
+     - 0.544
+     - 1.140
+     - 0.548
 
 SRAM test pins
 --------------
@@ -515,11 +577,11 @@ None of the test pins of the 16 ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros
 reaches a port. The wrapper ``rcal_sram`` ties ``A_BIST_EN``,
 ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
 ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` low, and ``A_REN`` and
-``A_DLY`` high. In the final database of run 08 each of these pins has its
-own tie cell, 1,744 ``sg13g2_tielo`` and 32 ``sg13g2_tiehi``. The macro
-enable ``A_MEN`` is the block's own enable gated by ``scan_en``. The arrays
-can be tested only through the register port, which reaches every word of
-the shadow set. A test writes and reads back one set, swaps the sets
+``A_DLY`` high. In the final databases of runs 17 and 18 each of these pins
+has its own tie cell, 1,744 ``sg13g2_tielo`` and 32 ``sg13g2_tiehi``. The
+macro enable ``A_MEN`` is the block's own enable gated by ``scan_en``. The
+arrays can be tested only through the register port, which reaches every
+word of the shadow set. A test writes and reads back one set, swaps the sets
 between bursts, and repeats with the other. The addresses and the swap are
 given in the rcal interface, sections Register port and Set swap.
 
@@ -534,45 +596,53 @@ and Metal3 stands 0.45 um from their wires and on the other metals 0.6 um
 or more. The fill is not in the DEF, the abstract LEF or the extracted
 parasitics, so its load on the wires is in no timing figure.
 
-With its fill each of revisions A and B meets every density rule of the kit
-on its own (``make density`` on the final GDS, run 17), except the global
-minimum of TopMetal2 (TM2.c), which the block leaves empty for the SoC.
-Revision C was not streamed in run 17.
+With its fill each revision meets every density rule of the kit on its own
+(``make density`` on the final GDS, revisions A and B of run 17 and
+revision C of run 18), except the global minimum of TopMetal2 (TM2.c),
+which the block leaves empty for the SoC.
 
-.. list-table:: global densities with fill, as the fill stage reports them, run 17
+.. list-table:: global densities with fill, as the fill stage reports them, runs 17 and 18
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 24 19 19 19 19
 
    * - layer
      - kit's range
      - revision A
      - revision B
+     - revision C
    * - Activ
      - 35% to 55%
      - 36.9%
+     - 36.8%
      - 36.8%
    * - Metal1
      - 35% to 60%
      - 40.6%
      - 40.5%
+     - 40.5%
    * - Metal2
      - 35% to 60%
      - 36.8%
+     - 36.5%
      - 36.5%
    * - Metal3
      - 35% to 60%
      - 35.9%
      - 35.6%
+     - 35.5%
    * - Metal4
      - 35% to 60%
      - 43.4%
      - 42.9%
+     - 42.8%
    * - Metal5
      - 35% to 60%
      - 46.0%
      - 45.6%
+     - 45.5%
    * - TopMetal1
      - 25% to 70%
+     - 43.2%
      - 43.2%
      - 43.2%
 
@@ -580,16 +650,21 @@ The 800 um windows inside the block meet the kit's local limits on every
 layer. TopMetal2 fill over the block, and the windows that straddle the
 block's edge, are the chip's.
 
-The block passes the antenna check on its own (run 08), but the abstract
-LEF carries no antenna areas. Every input pin drives a buffer just inside
-the edge, and 51 of the 299 input pins also have a diode there. The SoC's
-wire that lands on an input pin is thus seen by no check of the block, and
-must be checked on the chip's flat layout or given a diode on the SoC side.
+The block passes the antenna check on its own (sign-off of runs 17 and 18),
+but the abstract LEF carries no antenna areas. Every input pin drives
+exactly one buffer. In run 17 placement put about half of these buffers
+within 50 um of their pins and 60 of them more than 200 um away, up to
+557 um along x and y, so the block's own wire from a pin to its buffer can
+be long. In revision A, 53 of the 299 input pins also have a diode beside
+the buffer, and in revisions B and C 49 do, since the moved ``rec_credit``
+pins have none. The SoC's wire that lands on an input pin is thus seen by no
+check of the block, and must be checked on the chip's flat layout together
+with the block's wire behind the pin, or given a diode on the SoC side.
 
 The SoC's TopMetal2 straps over the block must keep the kit's TM2.bR
 spacing, 5 um between lines of which one is wider than 5 um where they run
 side by side for more than 50 um. The block's own check found no TopMetal2
-shape to judge (run 08).
+shape to judge in the final layout of any revision (runs 17 and 18).
 
 The obligations of the SoC that come from the function (the packetizer's
 credit turn-around, ``QUIET``, and the test pins) are listed in the rcal

@@ -257,3 +257,24 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, not streamed
      - not measured
+   * - 18_revc_rebuffer_strings, revisions A and B
+     - 72f7841
+     - whole flow, revision B's ECO and fill from a clean checkout, sign-off
+       with ``--record`` and ``--release``; the databases of run 17 bit for
+       bit
+     - +0.128 (extracted)
+     - 0.00
+     - +0.045 (extracted), +0.006 (A) and +0.008 (B) in mode shift
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 836,907 (A), 846,229 (B)
+   * - 18_revc_rebuffer_strings, revision C
+     - 72f7841 and the patch of revision C
+     - ECO on revision B's routed database without rebuffer strings, one
+       sizing pass, fill, sign-off with ``--record`` and ``--release``
+     - +0.128 (extracted), +0.177 into the record registers
+     - 0.00
+     - +0.045 (extracted), +0.008 in mode shift
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 848,985

@@ -47,17 +47,17 @@ rcal_revc,bench_latency_cycles,13
 rcal_revc,bench_points_per_cycle,4
 rcal_revc,bench_workload_end_ns,198415
 rcal_revc,bench_workload_start_ns,164553
-rcal_revc,cell_area_um2,853203
+rcal_revc,cell_area_um2,848985
 rcal_revc,core_area_um2,3.48034e+06
 rcal_revc,die_area_um2,3.56269e+06
-rcal_revc,eco_cells,347
+rcal_revc,eco_cells,274
 rcal_revc,excepted_endpoints,654
 rcal_revc,exceptions,16
-rcal_revc,hold_slack_ns,0.027598
+rcal_revc,hold_slack_ns,0.008387
 rcal_revc,max_delays_ns,67.143
 rcal_revc,period_ns,7.143
-rcal_revc,power_mw,159.233
-rcal_revc,setup_slack_ns,0.080107
-rcal_revc,synth_cells,44164
+rcal_revc,power_mw,158.597
+rcal_revc,setup_slack_ns,0.128416
+rcal_revc,synth_cells,44123
 rcal_revc,timed_endpoints,35457
-rcal_revc,wire_length_um,4.18266e+06
+rcal_revc,wire_length_um,4.10048e+06
