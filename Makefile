@@ -233,6 +233,26 @@ density-fault:
 	cat $(FINAL_DIR)/density_fault.txt
 	grep -q 'rules broken' $(FINAL_DIR)/density_fault.txt
 
+# An estimate, not a check: the fill's load on the wires, which the extracted parasitics leave out,
+# with the fill taken as grounded. It runs only by hand.
+FILL_SDC ?= $(SDC_FUNC)
+FILL_WORK ?= $(FINAL_DIR)/fill_load
+.PHONY: fill-load
+fill-load:
+	mkdir -p $(FILL_WORK)/reports
+	$(PYTHON_EXE) flow/fill_load.py $(FINAL_DIR)/final.gds $(FILL_WORK)/shapes.txt
+	FINAL_DB=$(FINAL_DB) FILL_WORK=$(FILL_WORK) FILL_STEP=extract BUILD_DIR=$(FILL_WORK) \
+	  openroad -no_splash -exit flow/fill_load.tcl > $(FILL_WORK)/extract.log 2>&1 || { tail -20 $(FILL_WORK)/extract.log; exit 1; }
+	@for spef in $(FINAL_DIR)/final.spef $(FILL_WORK)/with_fill.spef; do \
+	  awk -v name=$$spef '/^\*D_NET/ { total += $$3 } END { printf "%s: %.1f pF on the nets, nominal\n", name, total }' $$spef; \
+	done
+	@for spef in $(FINAL_DIR)/final.spef $(FILL_WORK)/with_fill.spef; do \
+	  FINAL_DB=$(FINAL_DB) FILL_WORK=$(FILL_WORK) FILL_STEP=timing FILL_SDC=$(FILL_SDC) FILL_SPEF=$$spef \
+	    FILL_NAME=$$(basename $$spef .spef) BUILD_DIR=$(FILL_WORK) openroad -no_splash -exit flow/fill_load.tcl \
+	    > $(FILL_WORK)/timing.log 2>&1 || { tail -20 $(FILL_WORK)/timing.log; exit 1; }; \
+	  grep 'setup WNS' $(FILL_WORK)/timing.log; \
+	done
+
 tm2-spacing-fault:
 	mkdir -p $(FINAL_DIR)/tm2_cases
 	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py bad $(FINAL_DIR)/tm2_cases/bad.gds

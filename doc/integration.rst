@@ -594,7 +594,15 @@ cells and outside the rows, and the fill of Metal2 to Metal5 and TopMetal1
 wherever the layer's own shapes and the macros leave room. Fill on Metal2
 and Metal3 stands 0.45 um from their wires and on the other metals 0.6 um
 or more. The fill is not in the DEF, the abstract LEF or the extracted
-parasitics, so its load on the wires is in no timing figure.
+parasitics, so its load on the wires is in no signed-off timing figure.
+Taken as grounded wires in an extraction of the final database (``make
+fill-load``), which bounds its load from above, the fill adds 9% to the
+capacitance of the nets and takes the worst setup slack at the slow corner
+from +0.128 to -0.077 ns in each revision (run 18), on the register port's
+path from ``u_bridge.access_address[10]_reg`` to ``u_bridge.read_data``.
+The real load of the floating fill lies below that bound and was not
+computed. An SoC extraction with the block's fill included times these
+paths as they are.
 
 With its fill each revision meets every density rule of the kit on its own
 (``make density`` on the final GDS, revisions A and B of run 17 and

@@ -203,9 +203,37 @@ tree revision C gave ``SIGNOFF PASS`` with ``--record`` (30 checks) and
      - met but TM2.c
      - met but TM2.c
 
-What was not run or not met: the fill is still not in the extracted
-parasitics, and its load on the Metal2 and Metal3 wires, 0.45 um away, was
-not estimated. The sizing stage's fit test did not keep ``_252_`` in place,
+Fill load
+---------
+
+The fill stands 0.45 um from the Metal2 and Metal3 wires and is not in the
+extracted parasitics. ``make fill-load`` (``flow/fill_load.py`` and
+``flow/fill_load.tcl``) reads the fill of Metal1 to Metal5 from a final
+GDS, adds it to a copy of the database as wires of one ground net, extracts
+that copy with the kit's rules and times both parasitics in mode ``func``.
+Its extraction without the fill reproduces ``final.spef`` line for line. A
+grounded fill bounds the load of a floating one from above.
+
+.. code-block:: text
+
+   build/rcal/final.spef: 625.5 pF on the nets, nominal
+   build/rcal/fill_load/with_fill.spef: 683.3 pF on the nets, nominal
+   final        setup WNS 0.128 ns, TNS 0.00 ns (slow); hold WNS 0.045 ns (fast)
+   with_fill    setup WNS -0.077 ns, TNS -0.09 ns (slow); hold WNS 0.063 ns (fast)
+
+Revisions B and C give the same worst slacks (TNS -0.10 and -0.15 ns). The
+worst path in each is the register port's crossing from
+``u_bridge.access_address[10]_reg`` on ``regclk`` to
+``u_bridge.read_data[11]_reg`` and ``read_data[22]_reg`` on ``clk``, which
+its maximum delay of 7.143 ns times, through a string of ``buf_1`` fan-out
+buffers with 0.06 to 0.15 pF each. Under the bound the path from
+``pt_valid`` to lane 3's enable register falls to -0.013 ns in revisions B
+and C, and lane 1's record bits to -0.037 ns in revision C.
+Nothing was changed for it in run 18, and the load of the floating fill
+itself was not computed.
+
+What was not run or not met: the block's timing with its real fill load is
+not known, only the bound above. The sizing stage's fit test did not keep ``_252_`` in place,
 since the legalization after it moves resized cells too, and its report
 still calls every grown older gate in place. The detailed placer's fault on
 the fences is still only worked round by ``flow/legalize.tcl``. The margins
