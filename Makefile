@@ -187,7 +187,7 @@ netlist-compare-fault: $(BUILD_DIR)/synth.v
 own-checks: check-reset-fanin reset-xsim scan-shift netlist-compare
 own-check-faults: check-reset-fanin-faults reset-xsim-faults scan-shift-faults netlist-compare-fault
 
-# own checks of the final layout: insertion delay, outline, TopMetal2 spacing, idle power
+# own checks of the final layout: insertion delay, outline, TopMetal2 spacing, density, timing with fill, idle power
 PYTHON_EXE ?= python3
 FINAL_DIR ?= $(BUILD_DIR)
 FINAL_DB ?= $(FINAL_DIR)/final.odb
@@ -233,25 +233,49 @@ density-fault:
 	cat $(FINAL_DIR)/density_fault.txt
 	grep -q 'rules broken' $(FINAL_DIR)/density_fault.txt
 
-# An estimate, not a check: the fill's load on the wires, which the extracted parasitics leave out,
-# with the fill taken as grounded. It runs only by hand.
-FILL_SDC ?= $(SDC_FUNC)
-FILL_WORK ?= $(FINAL_DIR)/fill_load
-.PHONY: fill-load
-fill-load:
-	mkdir -p $(FILL_WORK)/reports
-	$(PYTHON_EXE) flow/fill_load.py $(FINAL_DIR)/final.gds $(FILL_WORK)/shapes.txt
-	FINAL_DB=$(FINAL_DB) FILL_WORK=$(FILL_WORK) FILL_STEP=extract BUILD_DIR=$(FILL_WORK) \
-	  openroad -no_splash -exit flow/fill_load.tcl > $(FILL_WORK)/extract.log 2>&1 || { tail -20 $(FILL_WORK)/extract.log; exit 1; }
-	@for spef in $(FINAL_DIR)/final.spef $(FILL_WORK)/with_fill.spef; do \
-	  awk -v name=$$spef '/^\*D_NET/ { total += $$3 } END { printf "%s: %.1f pF on the nets, nominal\n", name, total }' $$spef; \
-	done
-	@for spef in $(FINAL_DIR)/final.spef $(FILL_WORK)/with_fill.spef; do \
-	  FINAL_DB=$(FINAL_DB) FILL_WORK=$(FILL_WORK) FILL_STEP=timing FILL_SDC=$(FILL_SDC) FILL_SPEF=$$spef \
-	    FILL_NAME=$$(basename $$spef .spef) BUILD_DIR=$(FILL_WORK) openroad -no_splash -exit flow/fill_load.tcl \
-	    > $(FILL_WORK)/timing.log 2>&1 || { tail -20 $(FILL_WORK)/timing.log; exit 1; }; \
-	  grep 'setup WNS' $(FILL_WORK)/timing.log; \
-	done
+# Setup and hold of both modes at every corner, with the final GDS's fill in the parasitics as grounded
+# wires. The sign-off command extracts the database, which holds no fill. The fault case runs the
+# check on a fill that is not kept clear of the nets with the least slack.
+FILL_WORK ?= $(FINAL_DIR)/fill_timing
+FILL_GDS ?= $(FINAL_DIR)/final.gds
+FILL_SDC_FUNC ?= $(SDC_FUNC)
+FILL_SDC_SHIFT ?= $(SDC_SHIFT)
+fill_sdc_func = $(FILL_SDC_FUNC)
+fill_sdc_shift = $(FILL_SDC_SHIFT)
+fill_scale_slow = 1.12
+fill_scale_typ = 1
+fill_scale_fast = 0.88
+.PHONY: fill-timing fill-timing-fault
+fill-timing:
+	rm -rf $(FILL_WORK)
+	mkdir -p $(FILL_WORK)
+	$(PYTHON_EXE) tests/final_layout/fill_shapes.py $(FILL_GDS) $(FILL_WORK)/shapes.txt
+	FINAL_DB=$(FINAL_DB) FILL_SHAPES=$(FILL_WORK)/shapes.txt FILL_SPEF=$(FILL_WORK)/with_fill.spef \
+	  openroad -no_splash -threads $(THREADS) -exit tests/final_layout/fill_extract.tcl > $(FILL_WORK)/extract.log 2>&1 \
+	  || { tail -20 $(FILL_WORK)/extract.log; exit 1; }
+	@pids=""; \
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+	FINAL_DB=$(FINAL_DB) FILL_WORK=$(FILL_WORK) FILL_SPEF=$(FILL_WORK)/with_fill.spef TIMING_MODE=$(mode) TIMING_CORNER=$(corner) \
+	  TIMING_SDC=$(fill_sdc_$(mode)) TIMING_LIBS="$(view_libs_$(corner))" TIMING_SCALE=$(fill_scale_$(corner)) \
+	  openroad -no_splash -threads 2 -exit tests/final_layout/fill_timing.tcl > $(FILL_WORK)/$(mode)_$(corner).log 2>&1 & pids="$$pids $$!"; \
+	)) \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $(foreach mode,func shift,$(foreach corner,slow typ fast,$(FILL_WORK)/$(mode)_$(corner).log)); do \
+	  grep -h '^FILL TIMING' $$log || { echo "FILL TIMING FAIL: $$log holds no result"; tail -5 $$log; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+fill-timing-fault:
+	rm -rf $(FINAL_DIR)/fill_timing_fault
+	mkdir -p $(FINAL_DIR)/fill_timing_fault/reports
+	touch $(FINAL_DIR)/fill_timing_fault/no_keepout.txt
+	$(PYTHON_EXE) flow/fill.py $(DESIGN) $(FINAL_DIR)/stream.gds $(FINAL_DIR)/final.def $(FINAL_DIR)/fill_timing_fault/final.gds \
+	  $(FINAL_DIR)/fill_timing_fault/reports/fill.txt $(FINAL_DIR)/fill_timing_fault/no_keepout.txt > $(FINAL_DIR)/fill_timing_fault/fill.log 2>&1
+	! $(MAKE) --no-print-directory fill-timing FILL_GDS=$(FINAL_DIR)/fill_timing_fault/final.gds FILL_WORK=$(FINAL_DIR)/fill_timing_fault/timing \
+	  > $(FINAL_DIR)/fill_timing_fault/timing.log 2>&1
+	grep '^FILL TIMING' $(FINAL_DIR)/fill_timing_fault/timing.log
+	grep -q '^FILL TIMING FAIL: func slow: func  slow setup -' $(FINAL_DIR)/fill_timing_fault/timing.log
 
 tm2-spacing-fault:
 	mkdir -p $(FINAL_DIR)/tm2_cases
@@ -278,15 +302,15 @@ final-floorplan:
 final-floorplan-faults:
 	CHECK_DB=$(FINAL_DB) CHECK_ROUTED=1 RECORD_EDGE=$(RECORD_EDGE) openroad -no_splash -exit tests/cases/check_floorplan_faults.tcl
 
-final-checks: final-floorplan insertion-delay outline tm2-spacing density idle-power final-netlist-compare
-final-check-faults: final-floorplan-faults insertion-delay-fault outline-fault tm2-spacing-fault density-fault idle-power-fault
+final-checks: final-floorplan insertion-delay outline tm2-spacing density fill-timing idle-power final-netlist-compare
+final-check-faults: final-floorplan-faults insertion-delay-fault outline-fault tm2-spacing-fault density-fault fill-timing-fault idle-power-fault
 
 # Revision B's final layout gets the same own checks, its frozen parts are compared with revision A's,
 # and the pin check's faults run again with the records on the north edge.
 .PHONY: revb-checks revb-check-faults revb-signoff-run
 revb-checks: revb-frozen
-	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing density idle-power \
-	  FINAL_DIR=$(REVB_DIR) RECORD_EDGE=north
+	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing density fill-timing idle-power \
+	  FINAL_DIR=$(REVB_DIR) RECORD_EDGE=north FILL_SDC_FUNC=$(REVB_SDC_FUNC)
 
 revb-check-faults: revb-frozen-faults
 	$(MAKE) --no-print-directory final-floorplan-faults FINAL_DIR=$(REVB_DIR) RECORD_EDGE=north

@@ -22,7 +22,7 @@ $(REVB_DIR)/stream.gds: $(REVB_DIR)/revb.hash
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(REVB_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_DIR)/stream.log 2>&1 || { tail -20 $(REVB_DIR)/stream.log; rm -f $@; exit 1; }
 	@cat $(REVB_DIR)/reports/revb.txt
-$(eval $(call fill_rule,$(REVB_DIR)))
+$(eval $(call fill_rule,$(REVB_DIR),$(REVB_SDC_FUNC)))
 
 REVB_PICTURE ?= runs/$(DESIGN)_revb_route.png
 revb-picture: $(REVB_DIR)/final.gds

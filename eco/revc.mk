@@ -109,7 +109,7 @@ $(REVC_DIR)/stream.gds: $(REVC_DIR)/size.hash
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(REVC_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(REVC_DIR)/stream.log 2>&1 || { tail -20 $(REVC_DIR)/stream.log; rm -f $@; exit 1; }
 	@cat $(REVC_DIR)/reports/revc_final.txt
-$(eval $(call fill_rule,$(REVC_DIR)))
+$(eval $(call fill_rule,$(REVC_DIR),$(REVC_SDC_FUNC)))
 
 REVC_PICTURE ?= runs/$(DESIGN)_revc_route.png
 revc-picture: $(REVC_DIR)/final.gds
@@ -144,8 +144,8 @@ revc-frozen-faults: $(dir $(REVC_FROZEN_START))final.gds $(dir $(REVC_FROZEN_FIN
 # a final netlist, revision A's as well, the scan outputs stay unknown after reset, since chains end on
 # flops that no reset clears.
 revc-checks: revc-frozen
-	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing density idle-power \
-	  FINAL_DIR=$(REVC_DIR) RECORD_EDGE=north
+	$(MAKE) --no-print-directory final-floorplan insertion-delay outline tm2-spacing density fill-timing idle-power \
+	  FINAL_DIR=$(REVC_DIR) RECORD_EDGE=north FILL_SDC_FUNC=$(REVC_SDC_FUNC)
 	SCAN_DB=$(REVC_DIR)/final.odb SCAN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt SCAN_DIR=$(REVC_DIR)/scan_shift \
 	  tests/scan_shift/run.sh
 	NETLIST=$(REVC_DIR)/synth.v XSIM_DIR=$(REVC_DIR)/reset_xsim tests/reset_xsim/run.sh

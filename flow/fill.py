@@ -5,7 +5,7 @@ import time
 
 import klayout.db as db
 
-design, stream_path, def_path, out_path, report_path = sys.argv[1:6]
+design, stream_path, def_path, out_path, report_path, keepout_path = sys.argv[1:7]
 started = time.time()
 
 layout = db.Layout()
@@ -42,6 +42,17 @@ with open(def_path) as file:
             break
 outline = db.Box(um(die[0] / units), um(die[1] / units), um(die[2] / units), um(die[3] / units))
 chip_area = outline.area() * dbu * dbu
+
+# wires of the nets that are kept clear of fill, by metal layer
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
+critical = {number: db.Region() for number in METALS.values()}
+with open(keepout_path) as file:
+    for line in file:
+        layer, *box = line.split()
+        box = [um(int(value) / units) for value in box]
+        critical[METALS[layer]].insert(db.Box(*box))
+for region in critical.values():
+    region.merge()
 
 # Fill keeps 2 um inside the outline, so that the SoC's wiring along the edge never meets it.
 inside = db.Region(outline.enlarged(-um(2.0), -um(2.0)))
@@ -125,6 +136,22 @@ def square_fill(name, number, free, passes):
     return area
 
 
+# Fill stays 2 um beside a kept-clear wire on its own layer, and 1 um from its outline on the layers
+# above and below. That takes about two thirds of the fill's load off those nets, and since they are a
+# few hundred, Metal3, the layer nearest its minimum density, loses under half a point.
+SAME_LAYER_SPACE = 2.0
+ADJACENT_LAYER_SPACE = 1.0
+order = list(METALS.values())
+
+
+def clear(number):
+    index = order.index(number)
+    region = critical[number].sized(um(SAME_LAYER_SPACE))
+    for neighbour in order[max(index - 1, 0):index] + order[index + 1:index + 2]:
+        region += critical[neighbour].sized(um(ADJACENT_LAYER_SPACE))
+    return region
+
+
 report = []
 
 
@@ -147,7 +174,7 @@ density("Activ", shapes(1, {0, 20}), activ_fill)
 # only over fill cells and outside the rows, 0.5 um from the rails, which leaves room for two rows of
 # the grid between two rails.
 drawn = shapes(8, {0, 2})
-density("Metal1", drawn, tiled_fill(8, inside - drawn.sized(um(0.5)) - logic))
+density("Metal1", drawn, tiled_fill(8, inside - drawn.sized(um(0.5)) - logic - clear(8)))
 
 # Metal2 to Metal4 outside the macros, which block them and whose layout stays as the kit gives it.
 # Metal2 and Metal3 carry most of the signal wiring and reach the kit's minimum of 35% only with their
@@ -155,15 +182,15 @@ density("Metal1", drawn, tiled_fill(8, inside - drawn.sized(um(0.5)) - logic))
 macros_grown = macros.sized(um(1.0))
 for name, number, space in [("Metal2", 10, 0.45), ("Metal3", 30, 0.45), ("Metal4", 50, 0.6)]:
     drawn = shapes(number, {0, 2})
-    density(name, drawn, tiled_fill(number, inside - drawn.sized(um(space)) - macros_grown))
+    density(name, drawn, tiled_fill(number, inside - drawn.sized(um(space)) - macros_grown - clear(number)))
 
 # Metal5 carries the grid and long wires over the whole block, macros included. Tiled fill would take
 # it over the kit's global maximum of 60% there, so it gets spaced squares. TopMetal1 takes larger
 # squares, as its fill rules ask, and TopMetal2 is left to the SoC.
 drawn = shapes(67, {0, 2})
-density("Metal5", drawn, square_fill("metal5", 67, inside - drawn.sized(um(0.6)), [(2.0, 0.6), (1.0, 0.6)]))
+density("Metal5", drawn, square_fill("metal5", 67, inside - drawn.sized(um(0.6)) - clear(67), [(2.0, 0.6), (1.0, 0.6)]))
 drawn = shapes(126, {0, 2})
-density("TopMetal1", drawn, square_fill("topmetal1", 126, inside - drawn.sized(um(4.9)), [(8.0, 3.0), (5.0, 3.0)]))
+density("TopMetal1", drawn, square_fill("topmetal1", 126, inside - drawn.sized(um(4.9)) - clear(126), [(8.0, 3.0), (5.0, 3.0)]))
 
 layout.delete_cell(unit_cell.cell_index())
 layout.delete_layer(scratch)

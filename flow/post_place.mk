@@ -70,13 +70,22 @@ $(BUILD_DIR)/stream.gds: $(BUILD_DIR)/finish.hash
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/stream.log 2>&1 || { tail -20 $(BUILD_DIR)/stream.log; rm -f $@; exit 1; }
 	@cat $(BUILD_DIR)/reports/final.txt
 
-# Activ and metal fill on each revision's stream, to the kit's density rules
+# Activ and metal fill on each revision's stream, to the kit's density rules, kept clear of the nets
+# on the paths that have the least setup slack without it
+FILL_GUARD ?= 0.5
 define fill_rule
-$(1)/fill.hash: $(1)/stream.gds FORCE
-	$$(call stamp,$(1)/stream.gds $(1)/final.def flow/fill.py,)
+$(1)/keepout.hash: $(1)/stream.gds FORCE
+	$$(call stamp,$(1)/final.odb $(1)/final_slow.spef $(wildcard constraints/*.sdc) flow/fill_keepout.tcl flow/common.tcl,$(2) $(FILL_GUARD) $(LIB_SLOW) $(MACRO_LIBS_SLOW))
+$(1)/fill_keepout.txt: $(1)/keepout.hash
+	BUILD_DIR=$(1) FINAL_DB=$(1)/final.odb FINAL_SPEF=$(1)/final_slow.spef FILL_SDC=$(2) FILL_GUARD=$(FILL_GUARD) \
+	  FILL_KEEPOUT=$$@ FILL_KEEPOUT_REPORT=$(1)/reports/fill_keepout.txt \
+	  $$(OPENROAD) flow/fill_keepout.tcl > $(1)/fill_keepout.log 2>&1 || { tail -20 $(1)/fill_keepout.log; rm -f $$@; exit 1; }
+	@cat $(1)/reports/fill_keepout.txt
+$(1)/fill.hash: $(1)/stream.gds $(1)/fill_keepout.txt FORCE
+	$$(call stamp,$(1)/stream.gds $(1)/final.def $(1)/fill_keepout.txt flow/fill.py,)
 $(1)/final.gds: $(1)/fill.hash
-	$$(PYTHON_EXE) flow/fill.py $$(DESIGN) $(1)/stream.gds $(1)/final.def $$@ $(1)/reports/fill.txt > $(1)/fill.log 2>&1 \
+	$$(PYTHON_EXE) flow/fill.py $$(DESIGN) $(1)/stream.gds $(1)/final.def $$@ $(1)/reports/fill.txt $(1)/fill_keepout.txt > $(1)/fill.log 2>&1 \
 	  || { tail -20 $(1)/fill.log; rm -f $$@; exit 1; }
 	@cat $(1)/reports/fill.txt
 endef
-$(eval $(call fill_rule,$(BUILD_DIR)))
+$(eval $(call fill_rule,$(BUILD_DIR),$(SDC_FUNC)))

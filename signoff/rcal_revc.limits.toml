@@ -1,4 +1,4 @@
-# rcal, revision C: the specification's limits (revision B's stepping with the saturation floor)
+# rcal, revision C: the specification's limits (revision B's stepping with the reflectivity rounded to nearest)
 
 kind = "block"
 kit = "ihp-sg13g2"

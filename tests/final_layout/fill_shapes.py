@@ -7,8 +7,8 @@ layout = db.Layout()
 layout.read(gds)
 top = layout.top_cell()
 
-# fill.py writes every layer's fill on datatype 22; TopMetal1 carries no signal wire
-layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+# fill.py writes every layer's fill on datatype 22
+layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 
 with open(output, "w") as file:
     for name, number in layers.items():
