@@ -145,6 +145,15 @@ routed-picture: $(BUILD_DIR)/final.gds
 	PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LIMIT=$(PICTURE_LIMIT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture_routed.tcl > $(BUILD_DIR)/picture_routed.log 2>&1 || { tail -20 $(BUILD_DIR)/picture_routed.log; exit 1; }
 	@ls -l $(ROUTED_PICTURE)
 
+# Metal2 and Metal3 fill beside a kept-clear Metal3 wire of the register port's worst path
+FILL_PICTURE ?= runs/$(DESIGN)_fill_keepout.png
+FILL_PICTURE_WINDOW ?= 940 425 1010 460
+.PHONY: fill-picture
+fill-picture: $(BUILD_DIR)/final.gds
+	PICTURE_WINDOW="$(FILL_PICTURE_WINDOW)" PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LIMIT=$(PICTURE_LIMIT) \
+	  $(PYTHON_EXE) flow/picture_fill.py $< $(BUILD_DIR)/fill_keepout.txt $(FILL_PICTURE)
+	@ls -l $(FILL_PICTURE)
+
 check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	CHECK_DB=$< openroad -no_splash -exit flow/check_floorplan.tcl
 

@@ -593,23 +593,53 @@ Each revision's stream is filled after the finishing stage by
 cells and outside the rows, and the fill of Metal2 to Metal5 and TopMetal1
 wherever the layer's own shapes and the macros leave room. Fill on Metal2
 and Metal3 stands 0.45 um from their wires and on the other metals 0.6 um
-or more. The fill is not in the DEF, the abstract LEF or the extracted
-parasitics, so its load on the wires is in no signed-off timing figure.
-Taken as grounded wires in an extraction of the final database (``make
-fill-load``), which bounds its load from above, the fill adds 9% to the
-capacitance of the nets and takes the worst setup slack at the slow corner
-from +0.128 to -0.077 ns in each revision (run 18), on the register port's
-path from ``u_bridge.access_address[10]_reg`` to ``u_bridge.read_data``.
-The real load of the floating fill lies below that bound and was not
-computed. An SoC extraction with the block's fill included times these
-paths as they are.
+or more. It keeps clear of the nets whose drivers have less than 0.5 ns of
+setup slack at the slow corner without fill (122 nets in revision A, 282 in
+B, 418 in C, listed by ``flow/fill_keepout.tcl``), by 2 um on the wire's
+own layer and 1 um on the layers above and below. The guard is about twice
+the 0.240 ns that fill without the keep-out took from the worst path.
+
+The fill is not in the DEF, the abstract LEF or the SPEF views, and the
+sign-off command extracts the database without it. ``make signoff`` times
+each revision with its fill taken as grounded wires in the extraction,
+which bounds the load of the floating fill from above for timing without
+crosstalk. The fill adds 10% to the capacitance of the nets.
+
+.. list-table:: worst slack with the fill taken as grounded, run 19
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - check
+     - revision A
+     - revision B
+     - revision C
+   * - setup, slow, mode ``func``
+     - +0.068 ns
+     - +0.068 ns
+     - +0.068 ns
+   * - hold, fast, mode ``func``
+     - +0.060 ns
+     - +0.059 ns
+     - +0.059 ns
+   * - hold, fast, mode ``shift``
+     - +0.015 ns
+     - +0.017 ns
+     - +0.017 ns
+
+The worst setup path with fill is the register port's crossing from
+``u_bridge.access_address[10]_reg`` to ``u_bridge.read_data[22]_reg``
+(+0.128 ns without fill), and in revisions B and C the next is the path
+from ``pt_valid`` to lane 3's enable register (+0.095 and +0.094 ns). An SoC
+extraction with the block's fill included times these paths with the real
+load, which lies below the bound. TopMetal2 fill that the SoC puts over the
+block adds a little load on the block's Metal5 wires, which no figure here
+includes.
 
 With its fill each revision meets every density rule of the kit on its own
-(``make density`` on the final GDS, revisions A and B of run 17 and
-revision C of run 18), except the global minimum of TopMetal2 (TM2.c),
+(``make density`` on the final GDS, run 19), except the global minimum of TopMetal2 (TM2.c),
 which the block leaves empty for the SoC.
 
-.. list-table:: global densities with fill, as the fill stage reports them, runs 17 and 18
+.. list-table:: global densities with fill, as the fill stage reports them, run 19
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -620,39 +650,39 @@ which the block leaves empty for the SoC.
      - revision C
    * - Activ
      - 35% to 55%
-     - 36.9%
-     - 36.8%
-     - 36.8%
+     - 36.93%
+     - 36.81%
+     - 36.82%
    * - Metal1
      - 35% to 60%
-     - 40.6%
-     - 40.5%
-     - 40.5%
+     - 40.54%
+     - 40.49%
+     - 40.46%
    * - Metal2
      - 35% to 60%
-     - 36.8%
-     - 36.5%
-     - 36.5%
+     - 36.68%
+     - 36.37%
+     - 36.30%
    * - Metal3
      - 35% to 60%
-     - 35.9%
-     - 35.6%
-     - 35.5%
+     - 35.75%
+     - 35.21%
+     - 35.12%
    * - Metal4
      - 35% to 60%
-     - 43.4%
-     - 42.9%
-     - 42.8%
+     - 43.23%
+     - 42.53%
+     - 42.49%
    * - Metal5
      - 35% to 60%
-     - 46.0%
-     - 45.6%
-     - 45.5%
+     - 45.57%
+     - 44.81%
+     - 44.65%
    * - TopMetal1
      - 25% to 70%
-     - 43.2%
-     - 43.2%
-     - 43.2%
+     - 42.71%
+     - 42.64%
+     - 42.62%
 
 The 800 um windows inside the block meet the kit's local limits on every
 layer. TopMetal2 fill over the block, and the windows that straddle the

@@ -388,6 +388,13 @@ cannot run, and each has a fault case that must make it fail.
        every rule met but those of TopMetal2, whose fill the specification
        leaves to the SoC
      - the same run on the stream before fill
+   * - ``tests/final_layout/fill_timing.tcl``
+     - setup and hold of modes ``func`` and ``shift`` at the slow, typical
+       and fast corners, 0 ns or more, on the final database extracted with
+       its GDS's fill of Metal1 to TopMetal1 as grounded wires
+       (``fill_shapes.py``, ``fill_extract.tcl``), one corner to a session
+     - revision A's stream filled without the keep-out of the critical
+       nets, which must fail setup in mode ``func`` at the slow corner
    * - ``tests/idle_power``
      - idle standard-cell power at most 15% of that in the sustained burst,
        both as the rcal specification, section Power, defines them, from two
@@ -397,7 +404,8 @@ cannot run, and each has a fault case that must make it fail.
        cycles after the last beat
 
 ``make signoff`` runs the floorplan check, the insertion delay, outline,
-TopMetal2, density and idle power checks on the final database of each revision, the
+TopMetal2, density, timing with fill and idle power checks on the final
+database of each revision, the
 floorplan check with the records on the north edge for revision B. On a
 routed database the strip density is printed as not judged, because it is a
 target of the first placement, which ``make ci`` checks. In run 13 every own

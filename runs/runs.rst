@@ -278,3 +278,15 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, DRC 0, LVS clean
      - 848,985
+   * - 19_fill_keepout, revisions A, B and C
+     - 72f7841, and the patch of revision C
+     - the databases of runs 17 and 18 rebuilt from a clean checkout, fill
+       kept clear of the critical nets, timing with fill, sign-off with
+       ``--record`` and ``--release``
+     - +0.128 (extracted), +0.068 with the fill grounded
+     - 0.00
+     - +0.045 (extracted), +0.059 with the fill grounded; +0.006 (A) and
+       +0.008 (B, C) in mode shift, +0.015 and +0.017 with the fill
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 836,907 (A), 846,229 (B), 848,985 (C)
