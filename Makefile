@@ -242,9 +242,10 @@ density-fault:
 	cat $(FINAL_DIR)/density_fault.txt
 	grep -q 'rules broken' $(FINAL_DIR)/density_fault.txt
 
-# Setup and hold of both modes at every corner, with the final GDS's fill in the parasitics as grounded
-# wires. The sign-off command extracts the database, which holds no fill. The fault case runs the
-# check on a fill that is not kept clear of the nets with the least slack.
+# Setup, hold, clock insertion delay, clock-pin slew and the Liberty slew and capacitance limits of
+# both modes at every corner, with the final GDS's fill in the parasitics as grounded wires. The
+# sign-off command extracts the database, which holds no fill. The fault case runs the check on a fill
+# that is kept clear of no net, and each of the four kinds of figure must fail.
 FILL_WORK ?= $(FINAL_DIR)/fill_timing
 FILL_GDS ?= $(FINAL_DIR)/final.gds
 FILL_SDC_FUNC ?= $(SDC_FUNC)
@@ -285,6 +286,9 @@ fill-timing-fault:
 	  > $(FINAL_DIR)/fill_timing_fault/timing.log 2>&1
 	grep '^FILL TIMING' $(FINAL_DIR)/fill_timing_fault/timing.log
 	grep -q '^FILL TIMING FAIL: func slow: func  slow setup -' $(FINAL_DIR)/fill_timing_fault/timing.log
+	grep -q '^FILL TIMING FAIL: func slow: func  slow clk insertion delay .*, over 3.0 ns' $(FINAL_DIR)/fill_timing_fault/timing.log
+	grep -q '^FILL TIMING FAIL: func typ: func  typ  clock-pin slew .* [1-9][0-9]* of [0-9]* pins over 150 ps' $(FINAL_DIR)/fill_timing_fault/timing.log
+	grep -q '^FILL TIMING FAIL: func slow: limit broken at ' $(FINAL_DIR)/fill_timing_fault/timing.log
 
 tm2-spacing-fault:
 	mkdir -p $(FINAL_DIR)/tm2_cases

@@ -597,49 +597,74 @@ or more. It keeps clear of the nets whose drivers have less than 0.5 ns of
 setup slack at the slow corner without fill (122 nets in revision A, 282 in
 B, 418 in C, listed by ``flow/fill_keepout.tcl``), by 2 um on the wire's
 own layer and 1 um on the layers above and below. The guard is about twice
-the 0.240 ns that fill without the keep-out took from the worst path.
+the 0.240 ns that fill without the keep-out took from the worst path. It
+also keeps clear of the six nets in each revision with a pin over 80% of
+its Liberty slew or capacitance limit at the slow corner, by 2 um on the
+wire's own layer and 1 um on every other layer, and of the one net over
+95%, an SRAM data input's, by twice that. Clock nets keep their fill.
 
 The fill is not in the DEF, the abstract LEF or the SPEF views, and the
 sign-off command extracts the database without it. ``make signoff`` times
 each revision with its fill taken as grounded wires in the extraction,
 which bounds the load of the floating fill from above for timing without
-crosstalk. The fill adds 10% to the capacitance of the nets.
+crosstalk, and takes the clock insertion delay, the clock-pin slew and the
+Liberty limits on the same extraction. The fill adds 10% to the
+capacitance of the nets, the clock nets included. With it the insertion
+delay and the clock-pin slew are over their limits in every revision.
 
-.. list-table:: worst slack with the fill taken as grounded, run 19
+.. list-table:: figures with the fill taken as grounded, run 20
    :header-rows: 1
    :widths: 31 23 23 23
 
-   * - check
+   * - figure
      - revision A
      - revision B
      - revision C
    * - setup, slow, mode ``func``
-     - +0.068 ns
-     - +0.068 ns
-     - +0.068 ns
+     - +0.069 ns
+     - +0.069 ns
+     - +0.069 ns
    * - hold, fast, mode ``func``
      - +0.060 ns
-     - +0.059 ns
-     - +0.059 ns
+     - +0.060 ns
+     - +0.060 ns
    * - hold, fast, mode ``shift``
      - +0.015 ns
      - +0.017 ns
      - +0.017 ns
+   * - ``clk`` insertion delay, slow (limit 3.0 ns)
+     - 3.092 ns
+     - 3.092 ns
+     - 3.092 ns
+   * - clock-pin slew, typical (limit 150 ps)
+     - 164.4 ps
+     - 164.4 ps
+     - 164.4 ps
+   * - worst slew against its limit, slow
+     - 0.593 of 0.595 ns
+     - 0.593 of 0.595 ns
+     - 0.593 of 0.595 ns
+   * - worst capacitance against its limit, slow
+     - 0.286 of 0.300 pF
+     - 0.286 of 0.300 pF
+     - 0.286 of 0.300 pF
 
 The worst setup path with fill is the register port's crossing from
 ``u_bridge.access_address[10]_reg`` to ``u_bridge.read_data[22]_reg``
-(+0.128 ns without fill), and in revisions B and C the next is the path
-from ``pt_valid`` to lane 3's enable register (+0.095 and +0.094 ns). An SoC
-extraction with the block's fill included times these paths with the real
+(+0.128 ns without fill). The worst slew is at bank 3's range SRAM data
+input ``A_DIN[2]`` and the worst capacitance at ``hold7935/X``. The six
+clock pins over 150 ps are bank 2's saturation read registers on one leaf
+net, at 146.2 ps without fill. An SoC
+extraction with the block's fill included gives these figures with the real
 load, which lies below the bound. TopMetal2 fill that the SoC puts over the
 block adds a little load on the block's Metal5 wires, which no figure here
 includes.
 
 With its fill each revision meets every density rule of the kit on its own
-(``make density`` on the final GDS, run 19), except the global minimum of TopMetal2 (TM2.c),
+(``make density`` on the final GDS, run 20), except the global minimum of TopMetal2 (TM2.c),
 which the block leaves empty for the SoC.
 
-.. list-table:: global densities with fill, as the fill stage reports them, run 19
+.. list-table:: global densities with fill, as the fill stage reports them, run 20
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -655,34 +680,34 @@ which the block leaves empty for the SoC.
      - 36.82%
    * - Metal1
      - 35% to 60%
-     - 40.54%
-     - 40.49%
-     - 40.46%
+     - 40.45%
+     - 40.40%
+     - 40.37%
    * - Metal2
      - 35% to 60%
-     - 36.68%
-     - 36.37%
-     - 36.30%
+     - 36.58%
+     - 36.27%
+     - 36.19%
    * - Metal3
      - 35% to 60%
-     - 35.75%
-     - 35.21%
+     - 35.66%
      - 35.12%
+     - 35.03%
    * - Metal4
      - 35% to 60%
-     - 43.23%
-     - 42.53%
-     - 42.49%
+     - 43.12%
+     - 42.43%
+     - 42.38%
    * - Metal5
      - 35% to 60%
-     - 45.57%
-     - 44.81%
-     - 44.65%
+     - 45.42%
+     - 44.66%
+     - 44.50%
    * - TopMetal1
      - 25% to 70%
-     - 42.71%
-     - 42.64%
-     - 42.62%
+     - 42.13%
+     - 42.05%
+     - 42.03%
 
 The 800 um windows inside the block meet the kit's local limits on every
 layer. TopMetal2 fill over the block, and the windows that straddle the

@@ -389,12 +389,18 @@ cannot run, and each has a fault case that must make it fail.
        leaves to the SoC
      - the same run on the stream before fill
    * - ``tests/final_layout/fill_timing.tcl``
-     - setup and hold of modes ``func`` and ``shift`` at the slow, typical
-       and fast corners, 0 ns or more, on the final database extracted with
-       its GDS's fill of Metal1 to TopMetal1 as grounded wires
-       (``fill_shapes.py``, ``fill_extract.tcl``), one corner to a session
-     - revision A's stream filled without the keep-out of the critical
-       nets, which must fail setup in mode ``func`` at the slow corner
+     - on the final database extracted with its GDS's fill of Metal1 to
+       TopMetal1 as grounded wires (``fill_shapes.py``,
+       ``fill_extract.tcl``), in modes ``func`` and ``shift`` at the slow,
+       typical and fast corners, one corner to a session: setup and hold
+       0 ns or more, clock insertion delay at most 3.0 ns at the slow
+       corner, slew at every register clock pin off the macros at most
+       150 ps at the typical corner, and no pin over its Liberty slew or
+       capacitance limit, antenna diodes aside
+     - revision A's stream filled with no net kept clear, which must fail
+       setup and the insertion delay at the slow corner, the clock-pin slew
+       at the typical corner and a slew or capacitance limit at the slow
+       corner in mode ``func``
    * - ``tests/idle_power``
      - idle standard-cell power at most 15% of that in the sustained burst,
        both as the rcal specification, section Power, defines them, from two

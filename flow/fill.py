@@ -45,14 +45,15 @@ chip_area = outline.area() * dbu * dbu
 
 # wires of the nets that are kept clear of fill, by metal layer
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
-critical = {number: db.Region() for number in METALS.values()}
+critical = {kind: {number: db.Region() for number in METALS.values()} for kind in ("setup", "limit", "tight")}
 with open(keepout_path) as file:
     for line in file:
-        layer, *box = line.split()
+        kind, layer, *box = line.split()
         box = [um(int(value) / units) for value in box]
-        critical[METALS[layer]].insert(db.Box(*box))
-for region in critical.values():
-    region.merge()
+        critical[kind][METALS[layer]].insert(db.Box(*box))
+for layers in critical.values():
+    for region in layers.values():
+        region.merge()
 
 # Fill keeps 2 um inside the outline, so that the SoC's wiring along the edge never meets it.
 inside = db.Region(outline.enlarged(-um(2.0), -um(2.0)))
@@ -136,19 +137,28 @@ def square_fill(name, number, free, passes):
     return area
 
 
-# Fill stays 2 um beside a kept-clear wire on its own layer, and 1 um from its outline on the layers
-# above and below. That takes about two thirds of the fill's load off those nets, and since they are a
-# few hundred, Metal3, the layer nearest its minimum density, loses under half a point.
+# Fill stays 2 um beside the wire of a net on a path with little setup slack, on the wire's own layer,
+# and 1 um from its outline on the layers above and below. That takes about two thirds of the fill's
+# load off those nets, and since they are a few hundred, Metal3, the layer nearest its minimum density,
+# loses under half a point. A net near a slew or capacitance limit keeps the same distances on every
+# layer, and a net within 5% of one twice these distances. The same distances alone left an SRAM data
+# input at 0.601 ns of slew against its limit of 0.595 ns with the fill taken as grounded, and twice
+# them on every such net took Metal3 of revision C under 35%.
 SAME_LAYER_SPACE = 2.0
-ADJACENT_LAYER_SPACE = 1.0
+OTHER_LAYER_SPACE = 1.0
+TIGHT_SCALE = 2
 order = list(METALS.values())
 
 
 def clear(number):
     index = order.index(number)
-    region = critical[number].sized(um(SAME_LAYER_SPACE))
+    region = critical["setup"][number].sized(um(SAME_LAYER_SPACE)) + critical["limit"][number].sized(um(SAME_LAYER_SPACE)) \
+        + critical["tight"][number].sized(um(TIGHT_SCALE * SAME_LAYER_SPACE))
     for neighbour in order[max(index - 1, 0):index] + order[index + 1:index + 2]:
-        region += critical[neighbour].sized(um(ADJACENT_LAYER_SPACE))
+        region += critical["setup"][neighbour].sized(um(OTHER_LAYER_SPACE))
+    for neighbour in order[:index] + order[index + 1:]:
+        region += critical["limit"][neighbour].sized(um(OTHER_LAYER_SPACE))
+        region += critical["tight"][neighbour].sized(um(TIGHT_SCALE * OTHER_LAYER_SPACE))
     return region
 
 

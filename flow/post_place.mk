@@ -70,14 +70,17 @@ $(BUILD_DIR)/stream.gds: $(BUILD_DIR)/finish.hash
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/stream.log 2>&1 || { tail -20 $(BUILD_DIR)/stream.log; rm -f $@; exit 1; }
 	@cat $(BUILD_DIR)/reports/final.txt
 
-# Activ and metal fill on each revision's stream, to the kit's density rules, kept clear of the nets
-# on the paths that have the least setup slack without it
+# Activ and metal fill on each revision's stream, to the kit's density rules, kept clear of the clock
+# nets, the nets on the paths that have the least setup slack without it and the nets near a slew or
+# capacitance limit
 FILL_GUARD ?= 0.5
+LIMIT_GUARD ?= 0.8
+LIMIT_TIGHT ?= 0.95
 define fill_rule
 $(1)/keepout.hash: $(1)/stream.gds FORCE
-	$$(call stamp,$(1)/final.odb $(1)/final_slow.spef $(wildcard constraints/*.sdc) flow/fill_keepout.tcl flow/common.tcl,$(2) $(FILL_GUARD) $(LIB_SLOW) $(MACRO_LIBS_SLOW))
+	$$(call stamp,$(1)/final.odb $(1)/final_slow.spef $(wildcard constraints/*.sdc) flow/fill_keepout.tcl flow/common.tcl,$(2) $(FILL_GUARD) $(LIMIT_GUARD) $(LIMIT_TIGHT) $(LIB_SLOW) $(MACRO_LIBS_SLOW))
 $(1)/fill_keepout.txt: $(1)/keepout.hash
-	BUILD_DIR=$(1) FINAL_DB=$(1)/final.odb FINAL_SPEF=$(1)/final_slow.spef FILL_SDC=$(2) FILL_GUARD=$(FILL_GUARD) \
+	BUILD_DIR=$(1) FINAL_DB=$(1)/final.odb FINAL_SPEF=$(1)/final_slow.spef FILL_SDC=$(2) FILL_GUARD=$(FILL_GUARD) LIMIT_GUARD=$(LIMIT_GUARD) LIMIT_TIGHT=$(LIMIT_TIGHT) \
 	  FILL_KEEPOUT=$$@ FILL_KEEPOUT_REPORT=$(1)/reports/fill_keepout.txt \
 	  $$(OPENROAD) flow/fill_keepout.tcl > $(1)/fill_keepout.log 2>&1 || { tail -20 $(1)/fill_keepout.log; rm -f $$@; exit 1; }
 	@cat $(1)/reports/fill_keepout.txt

@@ -290,3 +290,17 @@ corner, both on placement parasitics unless the stage says otherwise.
      - 0
      - 0 router markers, DRC 0, LVS clean
      - 836,907 (A), 846,229 (B), 848,985 (C)
+   * - 20_fill_limits, revisions A, B and C
+     - 72f7841, and the patch of revision C
+     - the databases of runs 17 and 18 filled again, fill also kept clear
+       of the nets near a slew or capacitance limit, clock and electrical
+       limits with fill; development builds, no sign-off run
+     - +0.128 (extracted), +0.069 with the fill grounded; insertion delay
+       3.092 ns and clock-pin slew 164.4 ps with the fill grounded, both
+       over
+     - 0.00
+     - +0.045 (extracted), +0.060 with the fill grounded; +0.015 (A) and
+       +0.017 (B, C) in mode shift with the fill
+     - 0
+     - not judged
+     - 836,907 (A), 846,229 (B), 848,985 (C)
