@@ -174,5 +174,12 @@ with more margin in revision A, with revisions B and C built on it again.
 
 ``make signoff`` was not run on this fill. The development builds above
 ran the keep-out, fill, ``make fill-timing``, its fault case and ``make
-density`` of each revision, but not the sign-off command, whose DRC and
-LVS read the new GDS.
+density`` of each revision. Of the sign-off command, only ``signoff run
+signoff/rcal.toml --only drc,lvs`` ran, on revision A's new GDS:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 648 s
+   PASS  drc          3 of 3 items passed, 1090 s
+
+DRC and LVS of revisions B and C on their new GDS were not run.
